@@ -1,0 +1,91 @@
+.. ===========================================================================
+.. design_review.rst - faults found in the plan and their fixes
+.. ===========================================================================
+
+=============================
+Hornpipe-MUS Design Review
+=============================
+
+The plan was read against the requirements by people who had no part in
+it, each working concrete cases through it step by step. Every fault below
+was shown with a failing case, and the plan was changed as stated. The
+last column names the testbench run (``+test=NAME`` of the top-level
+bench), the flow run or the own script that covers the case.
+
+1 Faults in the plan
+====================
+
+The faults found before any design work are listed in the table below.
+
+===== ======================================================== ======== ========================================================== ================================================
+ID    Failing case                                             Severity Fix                                                        Covered by
+===== ======================================================== ======== ========================================================== ================================================
+DR-1  SRAM clocks hung below the lane gates, so a frame        serious  Every SRAM has its own gated branch, enabled by its own    bench ``review`` (first job after reset, frame
+      loaded with no job running lost its 1,024 writes, and a           read, write-queue or request state (specification 8).       loaded while idle after an early stop);
+      lane whose candidates were all selected stopped its                                                                           gate-level runs of sign-off
+      vector macro during the winner's vector read.
+DR-2  Per-lane gate enables locked themselves: a core reset    serious  One head gate for the lane array, enabled during a job,    bench ``review`` (lane 0's eight candidates
+      with the gate closed left lane state unknown, a stale             job-start initialization, the winner's vector read and      win first, then a second job) and
+      pipeline completed into the next job, and a stale lane            core reset; no per-lane gate; each lane best carries an     ``core_reset``; four-state simulation after
+      best was selected twice.                                          eligible bit (specification 6, 8).                          reset
+DR-3  CARRIER read only at job start meant that an instance    serious  ENABLE and CARRIER are copied on the synchronized rising   bench ``review`` (carrier 2 from reset,
+      of carrier 1 to 3 never loaded its first frame, and               edge of ENABLE and after a core reset; per-buffer weights   parameter writes during a job); sign-off
+      multi-bit registers were sampled across clocks without            and parameters are released by a READY write through the    crossing check
+      qualification.                                                    write FIFO; a job waits for a full Gram buffer and a
+                                                                        released weight buffer (specification 1.1, 7.1).
+DR-4  A four-phase handshake on every AHB write needs 13.6 ns, serious  Writes are posted with no wait state into a Gray-pointer   bench ``workload`` (all 64 weights rewritten
+      so 128 weight writes a round took 1,915 core cycles,              FIFO; only reads use the handshake (interface 5.1).         for every job, selection_cycles within the
+      above the 1,500-cycle limit.                                                                                                  limit); zero-wait assertion in ``review``
+DR-5  A core reset shorter than hclk's detection time let a    serious  The core's ready flag rises only after the request has     bench ``core_reset`` (pulses of 1 to 3 cycles
+      request made before it be served after it, with wrong             been seen low, hclk treats the flag low as a core reset,    with a read and posted writes in flight, then
+      data.                                                             and the FIFO is flushed (specification 7.2).                a read in the first cycle after)
+DR-6  One beat can complete two direct words and four mirror   serious  Bound of six writes a beat and two a bank; bank queues of  bench ``backpressure`` (frames at one beat a
+      words, six writes with two to one bank, where the plan            four words that take two a cycle (specification 5).         cycle colliding with lane reads); results
+      allowed four and one.                                                                                                         bit-exact in every run
+DR-7  With zero-residual padding and the lowest THRESHOLD,     serious  Eligibility (not selected and residual above zero)         model cases and bench ``limits`` (10 real users
+      selection chose users with a zero residual and took the           travels with each gain, and a job stops when no candidate   and 54 zero columns, zero weights, ties,
+      reciprocal square root of zero.                                   is eligible (specification 1.2).                            MAX_USERS 1 and 16, THRESHOLD at step 0)
+DR-8  Three gate levels put a lane register at 386 to 487 ps   serious  At most two gate levels, inferred gates above 20 fF of     own insertion-delay script at SS on the routed
+      of insertion delay at SS, and the tree's taps lay in the          ICGx4 or larger, taps in the lane logic, budget of 200,     design (not yet run)
+      Gram pairs.                                                       40, 60 and 80 ps (specification 8).
+DR-9  With 35% external delay at each side, each internal      serious  West and east delays of 65% of the period in the           sign-off slack on ld_in_* and ld_out_*; own
+      half of the abutted path may use 65%, or 1,182 ps                 constraints, skid register at the band center               script summing both halves of the abutted path
+      against 909 ps.                                                   (specification 9).                                          (not yet run)
+DR-10 Nine multipliers a lane at 8 lanes may exceed 80,000     serious  Cells are counted by unit at the first synthesis and       run record of the first synthesis; bench
+      placed cells, while the locked throughput limit fails             LANES is set nearest 80,000 placed cells; the throughput    ``workload`` against the goal
+      at 4 lanes.                                                       goal follows LANES (specification 6).
+DR-11 No macro has a write mask, so writing r(2k+1) alone      minor    r(2k) is held and written with r(2k+1) or alone at the     model cases with odd and even user counts in
+      erased r(2k), and two 32-bit AHB writes to one weight             stop; narrow AHB writes to the weight memory are merged     ``limits``; bench ``ahb`` (byte, halfword and
+      word kept only the second.                                        by a read-modify-write (specification 4.2).                 word writes read back)
+===== ======================================================== ======== ========================================================== ================================================
+
+2 Faults found in a second reading
+==================================
+
+A second reading of the plan and the requirements found the cases below.
+Nothing was run for them at the time. Each held for the plan, and the
+specification now takes the position given.
+
+===== ======================================================== ======== ========================================================== ================================================
+ID    Failing case                                             Severity Fix                                                        Covered by
+===== ======================================================== ======== ========================================================== ================================================
+DR-12 A reset of one domain alone cleared one FIFO pointer     serious  Either reset resets both sides of the FIFO through a       bench ``core_reset`` and ``fabric_reset``
+      and not the other, so old writes (weights, READY) were            handshake, and neither side leaves reset before the other
+      replayed; a one-cycle core reset could be missed by hclk.         has acknowledged (specification 7.2).
+DR-13 A discarded frame left its weights READY, so every       serious  A discarded frame uses up its job: a zero-user packet with bench ``stream_errors``
+      later Gram matrix ran with the previous frame's weights.          stop reason FRAME_ERROR, and its weight buffer is released
+                                                                        (interface 3.2).
+DR-14 A frame overrunning 260 beats was to be discarded after  serious  A frame commits at its 260th beat; a later own beat        bench ``stream_errors``
+      its job could already have started.                               without a first flag is a stray beat, dropped and counted
+                                                                        (interface 3.2).
+DR-15 After a core reset, a beat taken before ENABLE and       serious  ld_in_ready stays low after a core reset until ENABLE and  bench ``core_reset`` (a beat offered in the
+      CARRIER were copied was forwarded, and the rest of its            CARRIER have been copied (specification 7.2).               first cycle after reset)
+      frame was lost.
+DR-16 A fabric reset kept the waiting Gram buffer and the      serious  After a fabric reset, once the running job ends, the Gram  bench ``fabric_reset``
+      READY flags, so the restart paired old matrices with new          buffers are emptied, READY is cleared and the order returns
+      weights.                                                          to buffer 0; a core reset does the same (specification
+                                                                        7.2).
+DR-17 An AHB access in the first hclk cycles after hresetn     serious  The address phase is captured by registers without reset,  bench ``fabric_reset``
+      rose was lost while the slave's synchronized reset was            and hreadyout stays low until the slave's reset ends
+      still active.                                                     (specification 7.2).
+===== ======================================================== ======== ========================================================== ================================================

@@ -1,0 +1,276 @@
+.. ===========================================================================
+.. interface.rst - Hornpipe-MUS ports, registers and formats
+.. ===========================================================================
+
+=================================
+Hornpipe-MUS Interface
+=================================
+
+Hornpipe-MUS has four interfaces: the Gram load stream, which enters on the
+west edge and leaves on the east edge; the result stream on the south edge;
+an AHB-Lite slave on the north edge; and the clocks, resets and scan ports
+on the south edge. This document gives what is seen at the ports and in the
+registers, fully enough to verify the block from. The function and the
+arithmetic are given in the block specification (doc/specification.rst).
+
+1 Ports
+=======
+
+The ports are listed by edge in the table below. West and east pins are
+paired at the same offset and layer: each ``ld_in_X`` pin has its
+``ld_out_X`` partner.
+
+====== ====== ================ ===== ====== ==================================
+Edge   Layer  Port             Width Dir    Function
+====== ====== ================ ===== ====== ==================================
+West   M4, M6 ld_in_valid      1     in     beat valid
+West   M4, M6 ld_in_ready      1     out    beat taken when valid and ready
+West   M4, M6 ld_in_data       256   in     eight Gram entries
+West   M4, M6 ld_in_carrier    2     in     carrier of the frame
+West   M4, M6 ld_in_first      1     in     first beat of a frame
+East   M4, M6 ld_out_valid     1     out    forwarded beat valid
+East   M4, M6 ld_out_ready     1     in     forwarded beat taken
+East   M4, M6 ld_out_data      256   out    forwarded entries
+East   M4, M6 ld_out_carrier   2     out    forwarded carrier
+East   M4, M6 ld_out_first     1     out    forwarded first flag
+North  M5     hsel             1     in     AHB slave select
+North  M5     haddr            12    in     AHB byte address
+North  M5     htrans           2     in     AHB transfer type
+North  M5     hwrite           1     in     AHB write
+North  M5     hsize            3     in     AHB transfer size
+North  M5     hburst           3     in     AHB burst type (not used)
+North  M5     hprot            4     in     AHB protection (not used)
+North  M5     hwdata           32    in     AHB write data
+North  M5     hready           1     in     AHB bus ready
+North  M5     hreadyout        1     out    AHB slave ready
+North  M5     hresp            1     out    AHB response, 1 for ERROR
+North  M5     hrdata           32    out    AHB read data
+South  M5     clk              1     in     core clock, 1.1 GHz
+South  M5     hclk             1     in     fabric clock, 400 MHz
+South  M5     rst_n            1     in     core reset, active low
+South  M5     hresetn          1     in     fabric reset, active low
+South  M5     scan_en          1     in     scan shift enable
+South  M5     scan_in          8     in     scan chain inputs
+South  M5     scan_out         8     out    scan chain outputs
+South  M5     res_valid        1     out    result beat valid
+South  M5     res_ready        1     in     result beat taken
+South  M5     res_data         64    out    result beat
+South  M5     res_last         1     out    last beat of a packet
+====== ====== ================ ===== ====== ==================================
+
+All stream ports are on clk and the AHB ports on hclk. rst_n and hresetn are
+asynchronous at the pins. scan_en is 0 in functional operation.
+
+2 Valid and ready streams
+=========================
+
+Both streams use the same handshake. A beat is transferred on a rising clk
+edge where valid and ready are both 1. A sender that has raised valid keeps
+valid and the data unchanged until the beat is taken. A receiver may raise
+or lower ready at any time.
+
+3 Load stream
+=============
+
+3.1 Beat and frame
+------------------
+
+A beat carries eight entries. Entry ``e`` lies in bits ``32e+31`` to
+``32e`` of ``ld_in_data``, with the real part in the low half. A frame is
+260 beats that carry the upper triangle of one 64 x 64 Gram matrix, 2,080
+entries, in the order given in section 5 of the block specification. The
+first beat of a frame has ``ld_in_first`` set, and every beat of a frame
+carries the frame's carrier on ``ld_in_carrier``.
+
+3.2 Own beats and forwarded beats
+---------------------------------
+
+The instance compares each beat with its own carrier (the core's copy of
+the CARRIER register) and decides as the table below gives. An own frame is
+in progress from its first beat until its 260th beat is taken or it is cut
+short.
+
+========================= ============================ ==============================================
+ld_in_first              Carrier                      Outcome
+========================= ============================ ==============================================
+1                         own, ENABLE = 1              starts an own frame; a frame in progress is cut short
+1                         own, ENABLE = 0              forwarded; a frame in progress is cut short
+0                         own, frame in progress       consumed as the frame's next beat
+0                         own, no frame in progress    stray beat: dropped and counted if ENABLE = 1,
+                                                       forwarded if ENABLE = 0
+any                       other                        forwarded
+========================= ============================ ==============================================
+
+A frame is committed when its 260th beat is taken, and nothing that comes
+after can change it. An own frame that is cut short is discarded and
+counted in FRAME_ERRORS. A discarded frame still uses up its job, so that
+the following frames stay paired with their weights: its Gram buffer is
+marked as discarded, and the job that takes it selects nothing, releases
+its weight buffer and sends a packet with zero users and stop reason
+FRAME_ERROR.
+
+Forwarded beats leave on the east port with exactly one cycle of latency
+when the east port is not stalled, with ``ld_out_first`` and
+``ld_out_carrier`` as they came in. Consumed and dropped beats do not
+appear on the east port, and the order of forwarded beats is kept.
+
+3.3 Stalls
+----------
+
+``ld_in_ready`` is driven from a register. It falls when the east port
+stalls, when a Gram write queue cannot take the next beat's words, when an
+own frame's first beat finds no free Gram buffer (a frame that arrives
+while both Gram buffers are busy waits until one is released), during a core
+reset, and after a core reset until ENABLE and CARRIER have been copied into
+the core. A stall holds every beat behind it, forwarded ones too.
+
+4 Result stream
+===============
+
+4.1 Packet
+----------
+
+Each job sends one packet on the result stream. The packet of a job with
+``U`` users is ``3 + ceil(U(U+1)/4)`` beats long, from 3 beats (no user) to
+71 beats (16 users). ``res_last`` is 1 on its last beat and 0 on every
+other beat.
+
+The header beat is given in the table below.
+
+======== ================= ====================================================
+Bits     Field             Meaning
+======== ================= ====================================================
+7:0      JOB               job number since the core reset, modulo 256
+9:8      CARRIER           the core's copy of CARRIER
+14:10    USERS             user count U, 0 to 16
+17:15    STOP              stop reason (below)
+18       BUFFER            Gram and weight buffer of the job
+63:19    reserved          0
+======== ================= ====================================================
+
+The stop reasons are coded as follows: 0 MAX_USERS, 1 NO_ELIGIBLE,
+2 THRESHOLD, 3 FRAME_ERROR.
+
+Beats 1 and 2 hold the selected indices, one a byte: index ``n`` of users 0
+to 7 is in bits ``8n+5`` to ``8n`` of beat 1, and of users 8 to 15 in bits
+``8(n-8)+5`` to ``8(n-8)`` of beat 2. Every other bit is 0, including the
+bytes of users beyond U.
+
+The factor follows as a sequence of 32-bit words, two a beat, the first
+word in bits 31:0. For each user ``n`` from 0 to ``U - 1`` the sequence
+holds ``L(n,0)`` to ``L(n,n-1)`` as complex entries, then ``r(n)`` in bits
+15:0 of a word whose bits 31:16 are 0. The sequence has ``U(U+1)/2`` words,
+and a last beat with one word has 0 in bits 63:32.
+
+4.2 Backpressure
+----------------
+
+``res_valid`` stays 1 from a packet's first beat to its last while
+``res_ready`` is low. The core keeps two result buffers. A job writes one,
+and the streamer sends them in job order. While both are waiting to be
+sent, no new job starts, the Gram buffers fill, and the load stream then
+stalls at the next own frame.
+
+5 AHB-Lite slave
+================
+
+5.1 Transfers
+-------------
+
+The slave decodes a transfer when ``hsel``, ``hready`` and ``htrans[1]`` are
+1 (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY response.
+``hburst`` and ``hprot`` are ignored, so a burst is served as single
+transfers. Byte, halfword and word transfers (``hsize`` 0, 1 and 2) are
+served on the byte lanes that the address and size select. A larger size or
+an address that is not aligned to the size ends with an ERROR response.
+
+An ERROR response takes two cycles: ``hreadyout`` 0 with ``hresp`` 1, then
+``hreadyout`` 1 with ``hresp`` 1. An OKAY response has ``hresp`` 0.
+
+Writes to CTRL and CARRIER act on hclk and complete with no wait state.
+Every other write is posted with no wait state into an eight-entry write
+FIFO, which the core applies in order. A write finds the FIFO full only
+when the core falls behind, and then waits. Reads of core state and of the
+weight memory wait until every earlier posted write has been applied, and
+then cross into the core by a request and acknowledge handshake, with wait
+states meanwhile. A byte or halfword write to the weight memory is merged
+into its 64-bit word by a read-modify-write in the core.
+
+5.2 Core ready flag
+-------------------
+
+The core's ready flag is low during a core reset and until the hclk side
+has seen the reset and flushed its side of the write FIFO. While it is low,
+every access to core state or the weight memory ends with an ERROR response
+and changes nothing, while CTRL and CARRIER stay accessible. The flag is
+HOST_STATUS.CORE_READY.
+
+5.3 Register map
+----------------
+
+The registers are listed in the table below. Addresses are byte offsets.
+The domain column says whether a register is held on hclk or read through
+the core handshake.
+
+======== =============== ====== ======== =====================================================
+Offset   Name            Access Domain   Fields
+======== =============== ====== ======== =====================================================
+0x000    CTRL            RW     hclk     0 ENABLE
+0x004    CARRIER         RW     hclk     1:0 CARRIER; a write while ENABLE is 1 changes
+                                         nothing and ends with ERROR
+0x008    HOST_STATUS     RO     hclk     0 CORE_READY, 1 FIFO_EMPTY
+0x00C    STATUS          RO     core     0 ENABLE (core copy), 1 JOB_RUNNING,
+                                         3:2 GRAM0, 5:4 GRAM1, 7:6 RESULT_PENDING,
+                                         9:8 CARRIER (core copy), 10 NEXT_BUFFER
+0x010    READY           RW     core     1:0 READY flags; a write sets the flags whose bits
+                                         are 1 and leaves the others
+0x014    FRAME_ERRORS    RW     core     15:0 DISCARDED, 31:16 STRAY; saturating counts;
+                                         any write clears both
+0x018    JOB_COUNT       RO     core     7:0 number of the next job
+0x800    WEIGHTS         RW     core     the weight memory, 1 KB: word ``a`` at 0x800 + 8a,
+                                         bits 31:0 at +0 and 63:32 at +4
+======== =============== ====== ======== =====================================================
+
+GRAM0 and GRAM1 code a Gram buffer's state: 0 empty, 1 filling, 2 full,
+3 discarded. RESULT_PENDING has one bit for each result buffer that holds a
+packet not yet sent. NEXT_BUFFER is the buffer of the next job. Every other
+offset is unmapped, and an access to it ends with ERROR. A write to a
+read-only register ends with ERROR and changes nothing. Reserved bits read
+as 0.
+
+A READY flag is set by a write and cleared by the core when a job has copied
+that buffer's weights and parameters, or by a reset. The copy takes a few
+cycles, and posted writes are not applied during it.
+
+6 Outcomes of colliding requests
+================================
+
+Where two requests meet on one address or resource, the outcome is given in
+the table below.
+
+=============================================== =========================================================
+Case                                            Outcome
+=============================================== =========================================================
+A read after a posted write to the same address The read returns the written value, because reads wait for
+                                                every earlier posted write.
+Two posted writes to one address                Applied in AHB order; the later wins in the bytes it names.
+A write to a weight buffer while its READY      The write is applied in order. A job uses it if it was
+flag is set                                     applied before the job's weight copy began, and the order
+                                                of the AHB write and the job start decides. Software
+                                                should write a buffer only while its READY flag is 0.
+A READY write for a buffer whose flag is set    No change.
+An own frame while both Gram buffers are busy   The stream stalls at its first beat until a buffer is
+                                                released, when its job ends.
+CARRIER written while ENABLE is 1               Ignored, with an ERROR response.
+ENABLE or CARRIER changed during a frame        Only first beats look at them (section 3.2), so the frame
+                                                in progress is consumed or forwarded as it began.
+ENABLE cleared while a job runs                 The job finishes and its packet is sent. No new job starts
+                                                until ENABLE is set again.
+Result stream stalled with both result buffers  No new job starts; the Gram buffers fill and the load
+full                                            stream then stalls at the next own frame.
+An access in the first hclk cycle after         Held with wait states until the slave's reset ends, then
+hresetn rises                                   performed.
+An access while the core's ready flag is low    ERROR, except for CTRL, CARRIER and HOST_STATUS.
+A beat in the first clk cycle after rst_n rises Not taken: ld_in_ready stays low until the configuration
+                                                has been copied.
+=============================================== =========================================================

@@ -1,0 +1,480 @@
+.. ===========================================================================
+.. specification.rst - Hornpipe-MUS block specification
+.. ===========================================================================
+
+==============================
+Hornpipe-MUS Specification
+==============================
+
+Hornpipe-MUS selects up to 16 of 64 candidate users for one subband of a
+64T64R massive-MIMO receiver. It factors the candidates' Gram matrix by
+greedy incremental Cholesky decomposition and returns the selected users and
+their factor rows. The block is a flat ASAP7 hard macro clocked at 1.1 GHz,
+with about 80,000 placed cells and 18 SRAM macros. Four instances stand in a
+row in the baseband SoC, one for each component carrier, and the Gram stream
+passes through all four from west to east.
+
+The ports, the register map, the stream and packet formats and the outcome
+of colliding requests are given in the interface specification
+(doc/interface.rst). This document gives the function, the arithmetic, the
+micro-architecture, the clocks and resets, and the physical plan.
+
+1 Operation
+===========
+
+1.1 Jobs
+--------
+
+A job works on one Gram buffer, which holds the Hermitian Gram matrix ``G``
+of one subband, and one weight buffer, which holds the 64 priority weights
+``w(i)`` and the job parameters REG, THRESHOLD and MAX_USERS. Jobs take the
+two Gram buffers in turn (0, 1, 0, ...) and the two weight buffers in the
+same turn, so job ``k`` always pairs Gram buffer ``k mod 2`` with weight
+buffer ``k mod 2`` and writes result buffer ``k mod 2``.
+
+A job starts when all of the following hold: the next Gram buffer is full
+(or holds a discarded frame), the next weight buffer has been released by a
+READY write, the next result buffer is free, no other job runs, and the
+core's copy of CTRL.ENABLE is 1.
+
+1.2 Greedy selection
+--------------------
+
+The residual of candidate ``i`` starts as ``d(i) = Re G(i,i) + REG``. A
+candidate is eligible while it has not been selected and its residual is
+above zero. Step ``n`` (``n`` = 0, 1, ...) runs as follows.
+
+1. If ``n`` equals the user limit ``M = min(MAX_USERS, 16)``, the job stops
+   with reason MAX_USERS.
+2. If no candidate is eligible, the job stops with reason NO_ELIGIBLE.
+3. The gain of every eligible candidate is ``g(i) = w(i) * lg(d(i))``. The
+   winner ``s`` has the largest gain, and ties go to the lowest index.
+4. If ``g(s) < THRESHOLD``, the job stops with reason THRESHOLD.
+5. ``s`` becomes user ``n``. The factor row ``n`` is ``L(n,j) = v(s)[j]``
+   for ``j < n``, and ``r(n) = rsqrt(d(s))``. ``s`` is no longer eligible.
+6. If ``n + 1 < M``, every eligible candidate ``i`` is updated:
+
+   ::
+
+      v(i)[n] = (G(s,i) - sum over j < n of conj(L(n,j)) * v(i)[j]) * r(n)
+      d(i)    = d(i) - |v(i)[n]|^2
+
+The result of a job is its user count ``U``, the indices of users 0 to
+``U - 1``, their factor rows and the stop reason. A job on a discarded frame
+selects nothing and stops with reason FRAME_ERROR.
+
+2 Arithmetic
+============
+
+The reference model (model/hornpipe_model.py) is the normative statement
+of this section, and the RTL is bit-exact to it. Every value is an integer,
+and the scale in the table below only names what the integer stands for.
+
+2.1 Formats
+-----------
+
+The formats of the stored and computed values are listed in the table below.
+
+=========================== ============= ===================== ==========
+Value                       Width          Coding                Scale
+=========================== ============= ===================== ==========
+G(i,j), L(n,j), v(i)[j]     2 x 16         signed, re and im     2^-15
+Weight w(i)                 16             unsigned              1
+REG                         16             unsigned              2^-15
+Residual d(i)               32             unsigned              2^-30
+Accumulator                 2 x 40         signed                2^-30
+r(n)                        16             unsigned              2^-12
+lg(d)                       15             unsigned              2^-10
+Gain g(i)                   31             unsigned              2^-10
+THRESHOLD                   32             unsigned              2^-10
+MAX_USERS                   5              unsigned              1
+=========================== ============= ===================== ==========
+
+A complex entry is packed into 32 bits with the real part in bits 15:0 and
+the imaginary part in bits 31:16.
+
+2.2 Rounding
+------------
+
+``rne(x, k)`` divides ``x`` by ``2^k`` and rounds to the nearest integer,
+with ties to the even integer. ``sat16(x)`` clamps ``x`` to the range
+-32768 to 32767, and ``satu16(x)`` to 0 to 65535. Every narrowing in the
+datapath is a ``rne`` followed by a saturation.
+
+2.3 Initial residual
+--------------------
+
+``d(i) = max(Re G(i,i) + REG, 0) * 2^15``. The sum is formed in 18 signed
+bits, so it never wraps.
+
+2.4 Logarithm
+-------------
+
+``lg(d)`` is defined for ``d >= 1``. Let ``p`` be the position of the
+leading one of ``d`` (0 to 31) and ``k`` the six bits that follow it, filled
+with zeros below bit 0 where ``p < 6``. Then
+
+::
+
+   lg(d)         = 1024 * p + LOG_TABLE[k]
+   LOG_TABLE[k]  = floor(1024 * log2(1 + k / 64) + 0.5),   k = 0 .. 63
+
+The gain ``g(i) = w(i) * lg(d(i))`` is exact in 31 bits.
+
+2.5 Reciprocal square root
+--------------------------
+
+``rsqrt(d)`` is defined for ``d >= 1``. With ``p`` and ``k`` as in 2.4, let
+``t = p mod 2`` and ``e = (30 - p + t) / 2``, an integer from 0 to 15 (for
+``p = 31``, ``e`` is 0). Then
+
+::
+
+   T                  = RSQRT_TABLE[t][k]
+   RSQRT_TABLE[t][k]  = floor(32768 / sqrt((1 + (k + 0.5) / 64) * 2^t) + 0.5)
+   r                  = satu16(rne(T * 2^e, 3))
+
+The table values lie between 16384 and 32768. ``r`` saturates at 65535 for
+residuals below about ``2^-8``.
+
+2.6 Update
+----------
+
+The product ``conj(L) * v`` is formed from four 16 x 16 products. For
+candidate ``i`` in step ``n``:
+
+::
+
+   acc_re = Re G(s,i) * 2^15 - sum over j < n of (Re L(n,j) * Re v(i)[j] + Im L(n,j) * Im v(i)[j])
+   acc_im = Im G(s,i) * 2^15 - sum over j < n of (Re L(n,j) * Im v(i)[j] - Im L(n,j) * Re v(i)[j])
+   a      = sat16(rne(acc, 15))                 for each part
+   v(i)[n] = sat16(rne(a * r(n), 12))           for each part
+   m      = (Re v(i)[n])^2 + (Im v(i)[n])^2
+   d(i)   = max(d(i) - m, 0)
+
+Each accumulator stays below ``2^35`` in magnitude (one Gram term and at
+most 15 products of at most ``2^31``), so 40 bits never overflow. ``G(s,i)``
+for ``s > i`` is ``conj(G(i,s))``, as the load port's mirror stores it.
+
+3 Units
+=======
+
+The block contains the units below. The top module is ``hornpipe_mus`` with
+the parameter LANES (4 or 8), which must divide 8 because each lane owns
+whole Gram banks. Lane ``l`` owns the candidates ``c`` with
+``c mod LANES = l``.
+
+=============== ===============================================================
+Unit            Contents
+=============== ===============================================================
+Load port       Input skid register (the only register stage of the
+                feedthrough), carrier filter, Hermitian mirror assembly, one
+                write queue for each Gram bank, frame control, east output
+Gram banks      Eight Gram macros, each with its write queue's port and the
+                lane read port, lane reads first
+Lanes           One complex multiply-accumulate each cycle, the residuals and
+                eligible flags of the lane's candidates in flip-flops, and the
+                post-processing (narrowing, scale by ``r(n)``, squared
+                magnitude, residual update)
+Gain and argmax A gain pipeline beside each lane (log table, weight multiply,
+                the lane's weights in flip-flops) and a pipelined compare tree
+                across the lanes
+Factor unit     Winner capture, ``rsqrt``, the factor-row register of 16
+                entries and its broadcast, factor memory writes in pairs
+Sequencer       Job and step control, AHB-Lite slave and register file on
+                hclk, posted-write FIFO and read handshake into clk, static
+                configuration copy, weight memory, result streamer
+=============== ===============================================================
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+The 18 macros are listed in the table below. Each stands behind a wrapper
+that also holds its own clock gate.
+
+================================= ====================== ===== ==========================================
+Role                              Macro                  Count Organization
+================================= ====================== ===== ==========================================
+Gram columns, two buffers          fakeram_256x128        8     bank ``b`` holds columns ``c mod 8 = b``
+Partial solutions ``v(i)``         fakeregfile_64x64      8     one per bank, ``v(i)[0..15]`` of 8 candidates
+Factor and reciprocal diagonals    fakeram7_256x32        1     two result buffers of 128 words
+Weights and job parameters         fakeram7_128x64        1     two weight buffers of 64 words
+================================= ====================== ===== ==========================================
+
+4.2 Word layouts
+----------------
+
+A Gram word holds four consecutive rows of one column. Candidate ``c`` is
+held in bank ``c mod 8`` at address ``{buffer, c / 8, q}`` (1, 3 and 4
+bits), and slice ``j`` (bits ``32j+31`` to ``32j``) of that word is
+``G(4q + j, c)``.
+
+A vector word holds two entries of one candidate. Candidate ``c`` of bank
+``c mod 8`` keeps ``v(c)[2h]`` in bits 31:0 and ``v(c)[2h+1]`` in bits
+63:32 of address ``{c / 8, h}`` (3 and 3 bits). The write mask selects the
+half that a step writes.
+
+A result buffer ``b`` of the factor memory starts at address ``128b``. It
+holds ``L(n,j)`` at offset ``n(n-1)/2 + j`` (offsets 0 to 119) and ``r(2k)``
+in bits 15:0 and ``r(2k+1)`` in bits 31:16 of offset ``120 + k``. The
+factor memory has no write mask, so ``r(2k)`` is held in a register and
+written together with ``r(2k+1)``, or alone with zero in the upper half
+when the job stops after user ``2k``.
+
+The weight memory holds the weights of users ``4g`` to ``4g+3`` of buffer
+``b`` at address ``64b + g``, user ``4g+u`` in bits ``16u+15`` to ``16u``.
+The job parameters of buffer ``b`` are at address ``64b + 16``: REG in bits
+15:0, MAX_USERS in bits 20:16 and THRESHOLD in bits 63:32. The other words
+are plain storage.
+
+5 Load stream and Hermitian mirror
+==================================
+
+A frame carries the upper triangle of one Gram matrix in 260 beats of eight
+entries. The rows are sent in blocks of four. Block ``q`` (0 to 15) sends
+the columns ``4q`` to 63 in order, and within column ``c`` the rows ``4q``
+to ``min(4q+3, c)``. Block ``q`` therefore starts at entry
+``250q - 8q(q-1)`` of the frame and holds ``250 - 16q`` entries.
+
+For a column ``c >= 4q + 3`` the block sends one whole Gram word directly.
+Each entry ``G(4q+j, c)`` of the block is also mirrored as
+``G(c, 4q+j) = conj(G(4q+j, c))``, which is row ``c`` of column ``4q+j``.
+Four consecutive columns ``4k`` to ``4k+3`` (``k > q``) complete one mirror
+word for each of the four columns ``4q`` to ``4q+3``, so the mirror needs
+four assembly words and no row buffer. The diagonal sub-block of columns
+``4q`` to ``4q+3`` is completed from the same assembly words, its direct
+entries above the diagonal and its mirrored entries below it. A diagonal
+entry is stored as sent.
+
+A beat can complete two direct words and a group of four mirror words at
+once, so one beat gives at most six word writes and at most two to one
+bank, and the average is 0.75 words a beat for each bank. Each bank
+therefore has a write queue of four words that accepts two words a cycle
+and retires one. Lane reads go first at a bank. The stream stalls only when
+a queue cannot take a beat's words or when an own frame starts and no Gram
+buffer is free. A Gram buffer is full when the frame's 260th beat has been
+taken and every one of its words has been written.
+
+6 Step schedule and throughput
+==============================
+
+The lanes run in lock-step without stalls. The sequencer issues a registered
+step command, and every memory read that a lane depends on has a fixed
+latency. Within a step each lane visits its candidates in index order, and a
+visit of step ``n`` takes ``n + 1`` slots (the Gram term, then ``n``
+multiply-accumulates). The factor row is broadcast one entry a cycle from
+the factor unit's register, with register stages on the way, and each lane
+registers it on arrival. A vector memory read gives two entries, so one read
+every other cycle feeds the multiply-accumulate.
+
+Each lane's best gain enters the compare tree with an eligible bit, and a
+lane without an eligible candidate offers none. The step turnaround is the
+time from the last residual update of a step to the first multiply of the
+next. It is at most 20 cycles, and its planned budget is given below.
+
+=============================================================== ======
+Stage                                                           Cycles
+=============================================================== ======
+Accumulator narrowing, scale by r(n), squared magnitude, update 6
+Log table and weight multiply                                   3
+Lane best, compare tree, winner register                        4
+Winner to lanes and factor unit, first vector read              3
+Broadcast register stages, operand register                     3
+Total                                                           19
+=============================================================== ======
+
+With 8 lanes a 16-user job takes ``8 x 120`` slots for its 15 update steps
+plus 16 turnarounds of at most 20 cycles, or 1,280 cycles, and job start
+(diagonal reads, weight copy, first gains) adds about 40 cycles where it
+cannot overlap the previous job. With 4 lanes it takes about 2,280 cycles.
+The throughput limit is 1,500 cycles a job at 8 lanes, measured by the
+testbench as the mean distance between job completions in its sustained
+run. The chain of four instances needs 1,040 beats a round, or about 1,100
+cycles at one beat a cycle.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The clocks are listed in the table below.
+
+======== =========== ========================================================
+Clock    Period       Domain
+======== =========== ========================================================
+clk      0.909 ns     everything but the AHB slave
+hclk     2.5 ns       AHB slave, CTRL and CARRIER, write side of the FIFO
+======== =========== ========================================================
+
+The two clocks are asynchronous. Three schemes cross between them, and no
+other signal does:
+
+* the posted-write FIFO, with Gray-coded pointers synchronized by two
+  stages, and the words read only behind the synchronized pointer;
+* CTRL.ENABLE, synchronized into clk, whose rising edge copies CARRIER into
+  the core (CARRIER is static whenever ENABLE is 1);
+* the four-phase read handshake and the core's ready flag, each one bit
+  synchronized by two stages, with the read data held stable from request
+  to acknowledge.
+
+7.2 Resets
+----------
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop
+has an asynchronous reset. Each reset pin is synchronized by two stages in
+its own domain and distributed through one register stage for each unit.
+Only control state is reset. Both clocks must run while either reset is
+asserted, and each reset pin must stay asserted for at least one period of
+its own clock.
+
+The write FIFO is reset as a whole by either reset. A reset in one domain
+holds that domain's side of the FIFO in reset and asks the other domain to
+reset its side. The first domain leaves reset only after the other has
+acknowledged, so the two pointers always restart equal and no write is ever
+replayed. A core reset of a single clk cycle is stretched in this way for
+at least two hclk cycles.
+
+A core reset alone (rst_n):
+
+* ends any job, empties both Gram buffers and both result buffers, drops a
+  frame in progress, clears the READY flags, the error counters and the job
+  number, and returns the job order to buffer 0;
+* holds ``ld_in_ready``, ``ld_out_valid`` and ``res_valid`` low, and keeps
+  ``ld_in_ready`` low after it until CTRL.ENABLE and CARRIER have been copied
+  into the core;
+* flushes the write FIFO, and ends every AHB access to core state or the
+  weight memory with an ERROR response while the core's ready flag is low.
+  CTRL and CARRIER keep their values.
+
+A fabric reset alone (hresetn):
+
+* clears CTRL and CARRIER, the write FIFO and any read in progress;
+* lets the core see ENABLE fall, so that no new job starts. The running job
+  finishes and its result is streamed. The core then empties both Gram
+  buffers (a frame in progress is dropped), clears the READY flags and
+  returns the job order to buffer 0. The error counters and the job number
+  are kept;
+* holds ``hreadyout`` low for an access whose address phase comes while the
+  slave's own reset is still active, and performs that access once the reset
+  ends.
+
+Note that the east neighbors stall while a core reset holds ``ld_in_ready``
+low.
+
+7.3 Modes
+---------
+
+The two modes are ``func`` and ``shift``. In ``func`` scan_en is 0 and the
+clocks run as above. In ``shift`` both clocks run at 10 ns and scan_en is 1.
+
+8 Clock gating
+==============
+
+Both clock pins are at the south edge center. The clk tree is a planned
+trunk north to the die center, then an H-tree on M6 and M7 to tap points in
+the lane logic regions, with leaf trees below. One clock gate stands at the
+head of the lane array. Its enable is true while a job runs, during
+job-start initialization and the winner's vector read, and while the core
+reset is asserted, so that no lane state misses its reset. The load port,
+the factor unit and the result streamer have their own gates, and synthesis
+infers gates on register groups below them. No register is more than two
+gate levels from the clock pin, and an inferred gate that drives 20 fF or
+more is at least an ICGx4.
+
+Each SRAM has its own gated branch. A Gram bank's clock runs while its lane
+reads or its write queue holds a word, a vector macro's while its lane runs
+or its vector is read for the factor row, and the factor and weight macros'
+while a request is pending. The insertion delay budget of 380 ps at the SS
+corner is about 200 ps of trunk and H-tree, 40 ps for the head gate, 60 ps
+for an inferred gate and 80 ps for the leaves. Idle power (clock running, no
+job) is set by the ungated trunk, the sequencer and leakage.
+
+9 Timing budgets
+================
+
+The port budgets are given in the table below. They count from the mean
+clock arrival at the registers, at the SS corner (0.63 V, 100 C) for setup
+and at SS and FF for hold, with 5% OCV and an uncertainty of 30 ps for setup
+and 10 ps for hold.
+
+================ ====== ============== =============== =============================
+Ports            Mode   Input delay    Output delay    Internal budget
+================ ====== ============== =============== =============================
+ld_in_*, ld_out_* func  65% of 909 ps  65% of 909 ps   about 270 ps to or from the
+                                                       skid register
+res_*, south      func  50%            50%             about 420 ps
+AHB (h*)          func  1.25 ns        1.25 ns         about 1.2 ns
+every port        shift 50% of 10 ns   50% of 10 ns
+================ ====== ============== =============== =============================
+
+An abutted path runs from one instance's skid register through its east pin
+into the west pin and skid register of the neighbor. The specification's
+35% of the period at each side would let each half take 65%, or 1,182 ps
+for the whole path against the 909 ps available less uncertainty. The
+constraints therefore set the west and east delays to 65% of the period,
+and each half gets 35%, about 318 ps, less uncertainty and clock skew. The
+skid register sits at the center of the band, about 91 um from either edge.
+
+The longest internal paths are the lane multiply-accumulate, the broadcasts
+(factor row and step command), the compare tree and the Gram read
+multiplexer. Each is registered at its source and at its destination, so no
+path spans more than half the die in one cycle.
+
+10 Floorplan
+============
+
+10.1 Size
+---------
+
+The planned area is given in the table below. The standard-cell figure is
+replaced by the synthesized area with scan flops before the outline is
+frozen.
+
+=============================================== ===========
+Item                                            Area (um2)
+=============================================== ===========
+8 fakeram_256x128 (16.72 x 84.0)                11,236
+8 fakeregfile_64x64 (8.36 x 28.0)               1,873
+fakeram7_256x32 (8.36 x 42.0)                   351
+fakeram7_128x64 (16.72 x 21.6)                  361
+Standard cells, about 80,000 at 0.15 um2        12,000
+Core at 62% utilization                         41,650
+=============================================== ===========
+
+With a height of 1.25 times the width, the core is then about 183 um wide
+and 229 um tall.
+
+10.2 Placement
+--------------
+
+The lane tiles stand in two rows of four, north and south, with the Gram
+macros flush with the north and south core edges. In each row the order
+from west to east is lane logic, a Gram macro in R0 (pins west), a Gram
+macro mirrored (pins east), two lanes' logic, a Gram pair, and lane logic.
+Each vector macro lies in its lane's logic on the band side. A middle band
+of about 60 um carries the stream from west to east on M4 and M6, with the
+load port and skid register at its center, the factor unit and factor macro
+east of center, and the weight macro beside the gain compare tree. The AHB
+slave sits at the north edge center and the result streamer's output stage
+at the south edge center. West and east pins lie within the band's height.
+Every macro pin edge faces a channel of at least 10 um for hold buffers.
+
+10.3 Power grid
+---------------
+
+The grid has rails on M1 and M2 and straps on M8 and M9, which carry the
+macro's supply pins. Via stacks join them at a pitch chosen for a static
+drop of at most 2.5% on each rail. Each SRAM is joined from its M4 supply
+pins by a macro grid. Signals stay on M1 to M7.
+
+11 Test
+=======
+
+Full scan has 8 chains, stitched by placement after a first global
+placement. Each chain stays in one clock domain, so no lockup latch is
+needed, and no chain ends on a synchronizer's first stage. Clock gates take
+scan_en on their test enable. Scan shift runs at 10 ns.
