@@ -59,7 +59,8 @@ above zero. Step ``n`` (``n`` = 0, 1, ...) runs as follows.
       v(i)[n] = (G(s,i) - sum over j < n of conj(L(n,j)) * v(i)[j]) * r(n)
       d(i)    = d(i) - |v(i)[n]|^2
 
-The result of a job is its user count ``U``, the indices of users 0 to
+A candidate whose weight is 0 stays eligible with a gain of 0. A candidate
+that is not eligible is not updated. The result of a job is its user count ``U``, the indices of users 0 to
 ``U - 1``, their factor rows and the stop reason. A job on a discarded frame
 selects nothing and stops with reason FRAME_ERROR.
 
@@ -134,8 +135,8 @@ The gain ``g(i) = w(i) * lg(d(i))`` is exact in 31 bits.
    RSQRT_TABLE[t][k]  = floor(32768 / sqrt((1 + (k + 0.5) / 64) * 2^t) + 0.5)
    r                  = satu16(rne(T * 2^e, 3))
 
-The table values lie between 16384 and 32768. ``r`` saturates at 65535 for
-residuals below about ``2^-8``.
+The table values lie between 16384 and 32768. ``r`` saturates at 65535
+exactly for ``d < 2^22``.
 
 2.6 Update
 ----------
@@ -227,8 +228,8 @@ when the job stops after user ``2k``.
 The weight memory holds the weights of users ``4g`` to ``4g+3`` of buffer
 ``b`` at address ``64b + g``, user ``4g+u`` in bits ``16u+15`` to ``16u``.
 The job parameters of buffer ``b`` are at address ``64b + 16``: REG in bits
-15:0, MAX_USERS in bits 20:16 and THRESHOLD in bits 63:32. The other words
-are plain storage.
+15:0, MAX_USERS in bits 20:16 and THRESHOLD in bits 63:32. Bits 31:21 are
+ignored, and the other words are plain storage.
 
 5 Load stream and Hermitian mirror
 ==================================
@@ -247,7 +248,9 @@ word for each of the four columns ``4q`` to ``4q+3``, so the mirror needs
 four assembly words and no row buffer. The diagonal sub-block of columns
 ``4q`` to ``4q+3`` is completed from the same assembly words, its direct
 entries above the diagonal and its mirrored entries below it. A diagonal
-entry is stored as sent.
+entry is stored as sent, and its imaginary part is never read. The
+conjugate negates the imaginary part with saturation, so -32768 becomes
+32767.
 
 A beat can complete two direct words and a group of four mirror words at
 once, so one beat gives at most six word writes and at most two to one
