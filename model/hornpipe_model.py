@@ -159,6 +159,7 @@ def select_winner(eligible, gains):
 
 def run_job(gram, weights, regularization, max_users, threshold):
     """Run one selection job on the stored Gram matrix gram[row][column]."""
+    assert all(0 <= weight <= 65535 for weight in weights)
     limit = min(max_users, USER_LIMIT)
     events = Counter()
     residuals = [initial_residual(gram[i][i][0], regularization)

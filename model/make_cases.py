@@ -420,8 +420,9 @@ def table_sweep_cases(generator):
             weights = [0] * 64
             for candidate in range(17):
                 residual = model.initial_residual(gram[candidate][candidate][0], 0)
-                target = 1_500_000_000 - 30000 * candidate
+                target = 1_400_000_000 - 30000 * candidate
                 weights[candidate] = round(target / model.logarithm(residual))
+                require(weights[candidate] <= 65535, "table sweep weight above 16 bits")
             case = Case("table_sweep_%d" % (4 * half + part),
                         "log and rsqrt entries %d to %d of table half %d, one "
                         "entry per winner" % (16 * part, 16 * part + 15, half),
