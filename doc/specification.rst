@@ -267,32 +267,40 @@ taken and every one of its words has been written.
 The lanes run in lock-step without stalls. The sequencer issues a registered
 step command, and every memory read that a lane depends on has a fixed
 latency. Within a step each lane visits its candidates in index order, and a
-visit of step ``n`` takes ``n + 1`` slots (the Gram term, then ``n``
-multiply-accumulates). The factor row is broadcast one entry a cycle from
-the factor unit's register, with register stages on the way, and each lane
-registers it on arrival. A vector memory read gives two entries, so one read
-every other cycle feeds the multiply-accumulate.
+visit of step ``n`` takes ``max(n, 1)`` slots: the Gram term is folded into
+the first multiply-accumulate. The factor row is broadcast one entry a cycle
+from the factor unit's register, through a repeater register for each row of
+lane tiles, and each lane registers it on arrival. A vector memory read
+gives two entries, so one read every other cycle feeds the
+multiply-accumulate, and the winner's vector is read on the other cycles.
 
 Each lane's best gain enters the compare tree with an eligible bit, and a
 lane without an eligible candidate offers none. The step turnaround is the
 time from the last residual update of a step to the first multiply of the
-next. It is at most 20 cycles, and its planned budget is given below.
+next. It must be 20 cycles or fewer, and the pipeline below gives 18 at
+8 lanes (17 at 4, where the compare tree has one level less). Cycles count
+from the edge that loads the operand registers of a step's last slot.
 
-=============================================================== ======
-Stage                                                           Cycles
-=============================================================== ======
-Accumulator narrowing, scale by r(n), squared magnitude, update 6
-Log table and weight multiply                                   3
-Lane best, compare tree, winner register                        4
-Winner to lanes and factor unit, first vector read              3
-Broadcast register stages, operand register                     3
-Total                                                           19
-=============================================================== ======
+=================================================================== ========
+Stage                                                               Edges
+=================================================================== ========
+Partial products (two 8 x 16 a product), products, accumulate       1 to 3
+Narrowing, scale by r(n) in two stages, rounded entry and vector    4 to 10
+write, squared magnitude in two stages, residual update
+Leading one, log table and weight, gain in two stages, lane best    11 to 15
+Compare tree (three levels at 8 lanes), winner register             16 to 18
+Step command, row repeater, lane command, winner vector read, lane  19 to 24
+return, factor-row register
+Broadcast source, row repeater, lane operand register               25 to 27
+First partial products of the next step                             28
+=================================================================== ========
 
-With 8 lanes a 16-user job takes ``8 x 120`` slots for its 15 update steps
-plus 16 turnarounds of at most 20 cycles, or 1,280 cycles, and job start
-(diagonal reads, weight copy, first gains) adds about 40 cycles where it
-cannot overlap the previous job. With 4 lanes it takes about 2,280 cycles.
+With 8 lanes a 16-user job takes ``8 x 106`` slots for its 15 update steps
+plus the step overhead of 27 cycles (last accumulate to the next first
+accumulate) for each step, and the first winner comes 25 cycles after the
+job starts. The compute core takes 1,286 cycles from job start to its end
+for a 16-user job at 8 lanes, and 2,126 at 4 lanes. The weight copy adds
+about 20 cycles where it cannot overlap the previous job.
 The throughput limit is 1,500 cycles a job at 8 lanes, measured by the
 testbench as the mean distance between job completions in its sustained
 run. The chain of four instances needs 1,040 beats a round, or about 1,100
