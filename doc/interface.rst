@@ -117,7 +117,8 @@ appear on the east port, and the order of forwarded beats is kept.
 3.3 Stalls
 ----------
 
-``ld_in_ready`` is driven from a register. It falls when the east port
+``ld_in_ready`` is driven from a register, and the input register holds two
+beats, so ``ld_in_ready`` falls one beat after its cause. It falls when the east port
 stalls, when a Gram write queue cannot take the next beat's words, when an
 own frame's first beat finds no free Gram buffer (a frame that arrives
 while both Gram buffers are busy waits until one is released), during a core
