@@ -179,7 +179,8 @@ stalls at the next own frame.
 -------------
 
 The slave decodes a transfer when ``hsel``, ``hready`` and ``htrans[1]`` are
-1 (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY response.
+1 (NONSEQ or SEQ). As on any AHB-Lite bus, ``hready`` must be 1 and
+``htrans`` IDLE while hresetn is low. IDLE and BUSY transfers get a zero-wait OKAY response.
 ``hburst`` and ``hprot`` are ignored, so a burst is served as single
 transfers. Byte, halfword and word transfers (``hsize`` 0, 1 and 2) are
 served on the byte lanes that the address and size select. A larger size or

@@ -278,7 +278,12 @@ Each lane's best gain enters the compare tree with an eligible bit, and a
 lane without an eligible candidate offers none. The step turnaround is the
 time from the last residual update of a step to the first multiply of the
 next. It must be 20 cycles or fewer, and the pipeline below gives 18 at
-8 lanes (17 at 4, where the compare tree has one level less). Cycles count
+8 lanes (17 at 4, where the compare tree has one level less). A multiply
+reaches its residual update 9 cycles after it starts, so step ``n`` of a
+job takes ``(64 / LANES) * max(n, 1) + 9 + T`` cycles, where ``T`` is the
+turnaround. A job of ``M + 1`` users therefore takes
+``(64 / LANES) * max(M - 1, 1) + 9 + T`` cycles more than the same job of
+``M`` users, which gives ``T`` from the ports. Cycles count
 from the edge that loads the operand registers of a step's last slot.
 
 =================================================================== ========
@@ -325,7 +330,8 @@ The two clocks are asynchronous. Three schemes cross between them, and no
 other signal does:
 
 * the posted-write FIFO, with Gray-coded pointers synchronized by two
-  stages, and the words read only behind the synchronized pointer;
+  stages, the words read only behind the synchronized pointer, and the
+  four handshake bits of its reset (a request and an acknowledge each way);
 * CTRL.ENABLE, synchronized into clk, whose rising edge copies CARRIER into
   the core (CARRIER is static whenever ENABLE is 1);
 * the four-phase read handshake and the core's ready flag, each one bit
@@ -339,8 +345,13 @@ Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop
 has an asynchronous reset. Each reset pin is synchronized by two stages in
 its own domain and distributed through one register stage for each unit.
 Only control state is reset. Both clocks must run while either reset is
-asserted, and each reset pin must stay asserted for at least one period of
-its own clock.
+asserted. A reset pin that is low for one period of its own clock resets its
+domain completely. The port rules below, which count from the rising edge of
+the pin, need rst_n low for at least 3 clk cycles and hresetn low for at
+least 2 hclk cycles, because the internal reset starts up to 3 edges after
+the pin is sampled low. A beat or an AHB access taken before the internal
+reset has started belongs to the traffic before the reset and is dropped
+with it.
 
 The write FIFO is reset as a whole by either reset. A reset in one domain
 holds that domain's side of the FIFO in reset and asks the other domain to
@@ -364,11 +375,12 @@ A core reset alone (rst_n):
 A fabric reset alone (hresetn):
 
 * clears CTRL and CARRIER, the write FIFO and any read in progress;
-* lets the core see ENABLE fall, so that no new job starts. The running job
-  finishes and its result is streamed. The core then empties both Gram
-  buffers (a frame in progress is dropped), clears the READY flags and
-  returns the job order to buffer 0. The error counters and the job number
-  are kept;
+* lets the core see ENABLE fall, so that no new job starts, and clears the
+  READY flags at once, so that a READY write made after the reset is kept.
+  The running job finishes and its result is streamed. The core then
+  empties both Gram buffers (a frame in progress is dropped) and returns the
+  job order to buffer 0, and the streamer still sends the older packet
+  first. The error counters and the job number are kept;
 * holds ``hreadyout`` low for an access whose address phase comes while the
   slave's own reset is still active, and performs that access once the reset
   ends.
