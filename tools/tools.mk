@@ -1,0 +1,21 @@
+# ==============================================================================
+# tools.mk - tool names and command lines of the flow
+# ==============================================================================
+
+# ---- Tools -------------------------------------------------------------------
+SYNTHESIS_TOOL   := gatesyn
+LAYOUT_TOOL      := laypnr
+SIMULATOR_TOOL   := poppy
+EQUIVALENCE_TOOL := eqcheck
+
+# ---- Synthesis ---------------------------------------------------------------
+# The script reads the flow settings (flow/settings.tcl).
+SYNTHESIZE = $(SYNTHESIS_TOOL) --run-record $(BUILD)/synth.record.json tools/synthesize.tcl
+
+# ---- Layout ------------------------------------------------------------------
+# One stage script a run; the thread count comes from the flow settings.
+LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -exit
+
+# ---- Versions ----------------------------------------------------------------
+TOOL_VERSIONS = for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(EQUIVALENCE_TOOL); do \
+                  $$tool --version | head -n 1; done; $(SIMULATOR_TOOL) --version | head -n 1
