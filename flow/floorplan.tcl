@@ -1,0 +1,379 @@
+# ==============================================================================
+# floorplan.tcl - die, macros, pins, taps and power grid
+# ==============================================================================
+
+source flow/common.tcl
+
+# ---- Netlist -----------------------------------------------------------------
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_libraries
+read_verilog $synth_netlist
+link_design $design
+read_constraints
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc to_dbu {microns} {
+  global dbu
+  return [expr {round($microns * $dbu)}]
+}
+
+proc master_area {master} {
+  global dbu
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Round a length to a whole number of grid steps.
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# ---- Core size ---------------------------------------------------------------
+# Flops count at the size of their scan twins, which replace them in the next
+# stage. Taps are estimated at two a row per tap pitch, plus the end caps.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    continue
+  }
+  set name [$master getName]
+  foreach {flop twin} $scan_flop_map {
+    if {[string match ${flop}_* $name]} {
+      set master [$db findMaster [string map [list $flop $twin] $name]]
+    }
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+}
+
+set tap_area   [master_area [$db findMaster $tap_cell]]
+set row_height [expr {[[$db findMaster $tap_cell] getHeight] / double($dbu)}]
+# Core sides keep the site grid and the M4/M5 pitch (0.432 um) and whole sets
+# of eight rows (2.16 um), on which the M4 pins of the macros meet their tracks.
+set x_step     0.432
+set y_step     2.16
+set taps       0.0
+for {set pass 0} {$pass < 2} {incr pass} {
+  # Die height is aspect_ratio times die width, core area is A:
+  # aspect W^2 + 2 margin (aspect - 1) W - A = 0.
+  set core_needed [expr {($cell_area + $macro_area + $taps * $tap_area) / $core_utilization}]
+  set linear      [expr {2.0 * $core_margin * ($aspect_ratio - 1.0)}]
+  set core_width  [expr {(-$linear + sqrt($linear * $linear + 4.0 * $aspect_ratio * $core_needed)) / (2.0 * $aspect_ratio)}]
+  set core_height [expr {$aspect_ratio * $core_width + $linear}]
+  set taps        [expr {$core_height / $row_height * (ceil($core_width / (2.0 * $tap_distance)) + 2)}]
+}
+set core_width  [snap $core_width $x_step]
+set core_height [snap $core_height $y_step]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $tracks_tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+# ---- Macro placement ---------------------------------------------------------
+set core_left   $core_margin
+set core_right  [expr {$core_margin + $core_width}]
+set core_bottom $core_margin
+set core_top    [expr {$core_margin + $core_height}]
+set center_x    [expr {$core_margin + $core_width / 2.0}]
+
+proc instances_of {master_name} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+
+proc master_size {master_name} {
+  global db dbu
+  set master [$db findMaster $master_name]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# Orientation R0 has the pins on the west edge, MY on the east edge.
+proc place_at {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+set grams   [instances_of $gram_master]
+set vectors [instances_of $vector_master]
+set factor  [instances_of $factor_master]
+set weight  [instances_of $weight_master]
+if {[llength $grams] != 8 || [llength $vectors] != 8 || [llength $factor] != 1 || [llength $weight] != 1} {
+  error "floorplan: expected 8 Gram, 8 vector, 1 factor and 1 weight macro"
+}
+
+lassign [master_size $gram_master]   gram_width   gram_height
+lassign [master_size $vector_master] vector_width vector_height
+lassign [master_size $factor_master] factor_width factor_height
+lassign [master_size $weight_master] weight_width weight_height
+
+# Lane tiles: banks 0 to 3 in the north row and 4 to 7 in the south row, each
+# row ordered west to east as lane, Gram (R0), Gram (MY), lane, lane, Gram (R0),
+# Gram (MY), lane. Each Gram macro faces its own lane's logic.
+set tile_width  [expr {($core_width - 4 * $gram_width) / 4.0}]
+set band_bottom [expr {$core_bottom + $gram_height}]
+set band_top    [expr {$core_top - $gram_height}]
+if {$tile_width < $vector_width + $pin_channel || $band_top - $band_bottom < $factor_height} {
+  error "floorplan: core of $core_width x $core_height um leaves no room for lane tiles and the band"
+}
+
+# West edges of each Gram pair snap to the site grid and the partner abuts it
+# exactly; the vector macros of the middle tiles stand back to back at the
+# centre.
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set middle     [snap $center_x $site_width]
+set pair_x [list \
+  [snap [expr {$core_left + $tile_width}] $site_width] \
+  [snap [expr {$core_left + 3 * $tile_width + 2 * $gram_width}] $site_width]]
+set gram_x [list \
+  [lindex $pair_x 0] [expr {[lindex $pair_x 0] + $gram_width}] \
+  [lindex $pair_x 1] [expr {[lindex $pair_x 1] + $gram_width}]]
+set tiles [list \
+  [list $core_left [lindex $pair_x 0]] \
+  [list [expr {[lindex $pair_x 0] + 2 * $gram_width}] $middle] \
+  [list $middle [lindex $pair_x 1]] \
+  [list [expr {[lindex $pair_x 1] + 2 * $gram_width}] $core_right]]
+set vector_x [list $core_left [expr {$middle - $vector_width}] $middle [expr {$core_right - $vector_width}]]
+set gram_orientation   {R0 MY R0 MY}
+set vector_orientation {MY R0 MY R0}
+
+set m4_pitch 0.048
+for {set slot 0} {$slot < 8} {incr slot} {
+  set position [expr {$slot % 4}]
+  set x_gram   [lindex $gram_x $position]
+  set x_vector [lindex $vector_x $position]
+  if {$slot < 4} {
+    set y_gram   [expr {$core_top - $gram_height}]
+    set y_vector $y_gram
+  } else {
+    set y_gram   $core_bottom
+    set y_vector [expr {floor(($core_bottom + $gram_height - $vector_height) / $m4_pitch) * $m4_pitch}]
+  }
+  place_at [lindex $grams $slot]   $x_gram   $y_gram   [lindex $gram_orientation $position]
+  place_at [lindex $vectors $slot] $x_vector $y_vector [lindex $vector_orientation $position]
+}
+
+# Band: the factor macro east of centre facing west, the weight macro west of
+# centre facing east, both centred on the band.
+set band_center [expr {($band_bottom + $band_top) / 2.0}]
+place_at [lindex $factor 0] \
+  [snap [expr {$middle + $band_macro_offset}] $site_width] \
+  [expr {round(($band_center - $factor_height / 2.0) / $m4_pitch) * $m4_pitch}] R0
+place_at [lindex $weight 0] \
+  [snap [expr {$middle - $band_macro_offset - $weight_width}] $site_width] \
+  [expr {round(($band_center - $weight_height / 2.0) / $m4_pitch) * $m4_pitch}] MY
+
+# ---- Lane regions ------------------------------------------------------------
+# Each lane's cells, its gain pipe with them, are held to the tiles of its own
+# Gram banks (bank b belongs to lane b mod LANES), widened into the band by
+# lane_region_reach. Other cells may share the tiles.
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set region [odb::dbRegion_create $block lane_$lane]
+  $region setRegionType INCLUSIVE
+  for {set slot $lane} {$slot < 8} {incr slot $lanes} {
+    lassign [lindex $tiles [expr {$slot % 4}]] x1 x2
+    if {$slot < 4} {
+      set y1 [expr {$band_top - $lane_region_reach}]
+      set y2 $core_top
+    } else {
+      set y1 $core_bottom
+      set y2 [expr {$band_bottom + $lane_region_reach}]
+    }
+    odb::dbBox_create $region [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
+  }
+  set group [odb::dbGroup_create $region lane_$lane]
+  set prefix [string map [list LANE $lane] $lane_instances]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0 && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "floorplan: no cells match $prefix for lane $lane"
+  }
+}
+
+# Synthesis moves some of a lane's gates into the module above it. A free cell
+# joins the lane that holds most of the cells on its nets, if that lane holds
+# at least three quarters of them; nets of more than 32 pins do not count.
+proc lane_of_neighbours {inst} {
+  set votes {}
+  set total 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} {
+        continue
+      }
+      incr total
+      set group [$neighbour getGroup]
+      if {$group ne "NULL"} {
+        dict incr votes [$group getName]
+      }
+    }
+  }
+  foreach {name count} $votes {
+    if {$count * 4 >= $total * 3} {
+      return $name
+    }
+  }
+  return ""
+}
+
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [lane_of_neighbours $inst]
+  if {$name ne ""} {
+    [$block findGroup $name] addInst $inst
+  }
+}
+
+# ---- Keep-outs and channels --------------------------------------------------
+# A hard halo keeps rows off every macro edge. In front of each pin edge a
+# channel holds cells at low density, which leaves room for hold buffers on the
+# macro inputs.
+foreach inst [concat $grams $vectors $factor $weight] {
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] / double($dbu)}]
+  set y1 [expr {[$box yMin] / double($dbu)}]
+  set x2 [expr {[$box xMax] / double($dbu)}]
+  set y2 [expr {[$box yMax] / double($dbu)}]
+  if {[$inst getOrient] eq "R0"} {
+    set channel [list [expr {max($core_left, $x1 - $pin_channel)}] $y1 $x1 $y2]
+  } else {
+    set channel [list $x2 $y1 [expr {min($core_right, $x2 + $pin_channel)}] $y2]
+  }
+  create_blockage -region $channel -max_density $channel_density
+}
+
+# ---- Rows and taps -----------------------------------------------------------
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ---- Pins --------------------------------------------------------------------
+# West and east: the load stream within the band, alternately on M4 and M6.
+# Each ld_in_ port has its ld_out_ partner at the same offset and layer.
+proc port_names {patterns} {
+  global block
+  set names {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc track_offset {layer axis} {
+  global block
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$axis eq "y"} {
+    return [list [lindex [$grid getGridPatternY 0] 0] [lindex [$grid getGridPatternY 0] 2]]
+  }
+  return [list [lindex [$grid getGridPatternX 0] 0] [lindex [$grid getGridPatternX 0] 2]]
+}
+
+set west_ports [port_names {ld_in_*}]
+set east_ports [lmap name $west_ports {string map {ld_in_ ld_out_} $name}]
+set layer_count [llength $stream_pin_layers]
+for {set index 0} {$index < [llength $west_ports]} {incr index} {
+  set layer    [lindex $stream_pin_layers [expr {$index % $layer_count}]]
+  set rank     [expr {$index / $layer_count}]
+  set per_layer [expr {([llength $west_ports] + $layer_count - 1 - $index % $layer_count) / $layer_count}]
+  lassign [track_offset $layer y] origin step
+  set y [expr {$band_center + ($rank - ($per_layer - 1) / 2.0) * $stream_pin_pitch * $layer_count}]
+  set y [expr {(round(($y * $dbu - $origin) / double($step)) * $step + $origin) / double($dbu)}]
+  place_pin -pin_name [lindex $west_ports $index] -layer $layer -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name [lindex $east_ports $index] -layer $layer -location [list $die_width $y] -force_to_die_boundary
+}
+
+# North: AHB-Lite at the centre. South: the result stream west of centre and
+# clocks, resets and scan east of it, with the clock pins in the middle.
+set north_ports [port_names {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hreadyout hresp hrdata*}]
+set clock_ports {clk hclk}
+set result_ports [port_names {res_*}]
+set control_ports [port_names {rst_n hresetn scan_*}]
+
+proc place_row {names edge_y first_x direction} {
+  global edge_pin_layer edge_pin_pitch dbu
+  lassign [track_offset $edge_pin_layer x] origin step
+  set x $first_x
+  foreach name $names {
+    set snapped [expr {(round(($x * $dbu - $origin) / double($step)) * $step + $origin) / double($dbu)}]
+    place_pin -pin_name $name -layer $edge_pin_layer -location [list $snapped $edge_y] -force_to_die_boundary
+    set x [expr {$x + $direction * $edge_pin_pitch}]
+  }
+}
+
+set die_center [expr {$die_width / 2.0}]
+place_row $north_ports $die_height [expr {$die_center - ([llength $north_ports] - 1) / 2.0 * $edge_pin_pitch}] 1
+place_row $clock_ports 0 [expr {$die_center - $edge_pin_pitch / 2.0}] 1
+place_row [lreverse $result_ports] 0 [expr {$die_center - 1.5 * $edge_pin_pitch}] -1
+place_row $control_ports 0 [expr {$die_center + 1.5 * $edge_pin_pitch}] 1
+
+# ---- Power grid --------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails reach the M9 straps through stacked vias. The M8 straps are narrow
+# and lie on rails of their own net, clear of the other net's stacks, and form
+# a grid of their own, built after the rails: the channel repair of a grid
+# takes a strap layer that runs along the rails for a missing connection.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $m9_strap_pitch -offset [expr {$m9_strap_pitch / 2.0}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9}
+
+define_pdn_grid -name mesh -voltage_domains CORE -pins {M8}
+add_pdn_stripe -grid mesh -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch \
+  -offset [expr {$m8_rail_offset * $row_height}] \
+  -spacing [expr {$m8_rail_spacing * $row_height - $m8_strap_width}]
+add_pdn_connect -grid mesh -layers {M8 M9}
+
+# Each SRAM has its supply pins on M4. M5 straps across the macro join them
+# to the M8 straps above.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macros -halo $macro_halo
+add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2.0}]
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8}
+
+pdngen
+
+# ---- Checkpoint --------------------------------------------------------------
+report_stage floorplan
+save_checkpoint floorplan

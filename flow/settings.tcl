@@ -1,0 +1,115 @@
+# ==============================================================================
+# settings.tcl - flow settings by stage
+# ==============================================================================
+
+# ---- Design ------------------------------------------------------------------
+set design          hornpipe_mus
+set lanes           8
+set func_sdc        constraints/func.sdc
+set sdc_helper_dir  /opt/signoff
+set core_reset      rst_n
+set fabric_reset    hresetn
+set threads         8
+set build           [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$design"}]
+set rtl_files       [expr {[info exists ::env(RTL_FILES)] ? $::env(RTL_FILES) : [lsort [glob rtl/*.v]]}]
+
+# ---- Kit ---------------------------------------------------------------------
+set platform_dir    $::env(FLOW_HOME)/platforms/asap7
+set lib_dir         $platform_dir/lib/NLDM
+set lef_dir         $platform_dir/lef
+set site            asap7sc7p5t
+set tracks_tcl      $platform_dir/openRoad/make_tracks.tcl
+set rc_tcl          $platform_dir/setRC.tcl
+set tech_lef        $lef_dir/asap7_tech_1x_201209.lef
+
+# Threshold flavours, as the kit names its files (LVT) and cells (L).
+set flavours        {LVT L RVT R}
+set macros          {fakeram_256x128 fakeregfile_64x64 fakeram7_256x32 fakeram7_128x64}
+
+# Cell libraries of one corner (SS, TT or FF) in every flavour.
+proc cell_libs {corner} {
+  global lib_dir flavours
+  set files {}
+  foreach {flavour tag} $flavours {
+    lappend files \
+      $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+set slow_libs       [cell_libs SS]
+set fast_libs       [cell_libs FF]
+set macro_libs      [lmap macro $macros {string cat $lib_dir/$macro.lib}]
+set macro_lefs      [lmap macro $macros {string cat $lef_dir/$macro.lef}]
+set cell_lefs       [lmap {flavour tag} $flavours {string cat $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef}]
+
+# Small cells crowd the pins of a track, DFFHQx4 has no scan twin, and scan
+# flops come only from the scan swap. Latches, falling-edge and set/reset flops
+# have no place in the design.
+set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICGx1_* ICGx2_* ICGx3_*}
+
+# ---- Synthesis ---------------------------------------------------------------
+set synth_effort         medium
+set clock_gate_cell      ICGx4_ASAP7_75t_R
+set clock_gate_min_bits  8
+set synth_netlist        $build/synth.v
+
+# ---- Floorplan ---------------------------------------------------------------
+set core_utilization     0.62
+set aspect_ratio         1.25
+set core_margin          2.16
+set tap_cell             TAPCELL_ASAP7_75t_R
+set tap_distance         25
+set macro_halo           1.0
+set pin_channel          10.0
+set channel_density      30
+set band_macro_offset    12.0
+set signal_layers        M2-M7
+set clock_layers         M4-M7
+set stream_pin_layers    {M4 M6}
+set edge_pin_layer       M5
+set stream_pin_pitch     0.192
+set edge_pin_pitch       0.432
+
+# Gram macros by bank, vector macros by lane bank, and the band macros.
+set gram_master          fakeram_256x128
+set vector_master        fakeregfile_64x64
+set factor_master        fakeram7_256x32
+set weight_master        fakeram7_128x64
+
+# Instance path of each lane's logic (LANE stands for its index), and how far
+# its placement region reaches from the lane tile into the band.
+set lane_instances       {u_compute_core.g_lane[LANE].}
+set lane_region_reach    40.0
+
+# Power grid: M1/M2 rails, M8/M9 straps, stacked vias from the M2 rails to
+# every M9 strap. The M9 pitch sets the length of rail between feeds.
+set rail_width           0.018
+set strap_width          1.6
+set strap_spacing        1.0
+set m9_strap_pitch       21.6
+set m8_strap_width       0.24
+set m8_strap_pitch       10.8
+set m8_rail_offset       20
+set m8_rail_spacing      5
+set macro_strap_width    0.12
+set macro_strap_pitch    2.16
+
+# ---- Scan --------------------------------------------------------------------
+set scan_enable          scan_en
+set scan_in              scan_in
+set scan_out             scan_out
+set scan_chain_clocks    {clk clk clk clk clk clk clk hclk}
+set scan_flop_map        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_band_height     5.4
+
+# ---- Global placement --------------------------------------------------------
+set place_density        0.70
+set place_seed           1
+
+# ---- Detailed placement ------------------------------------------------------
+set detail_max_displacement 50
