@@ -4,7 +4,7 @@
 
 # ---- Design ------------------------------------------------------------------
 set design          hornpipe_mus
-set lanes           8
+set lanes           4
 set func_sdc        constraints/func.sdc
 set sdc_helper_dir  /opt/signoff
 set core_reset      rst_n

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module hornpipe_mus #(
-  parameter LANES = 8
+  parameter LANES = 4
 ) (
   // clocks, resets and scan (south)
   input          clk,
