@@ -48,9 +48,11 @@ module load_port (
     reset_hold <= rst;
   end
 
+  // The input register and the carrier filter run on the free clock, so no
+  // gate enable depends on a stream pin: those pins have only 35% of the
+  // period inside the macro.
   assign unit_active = rst
                     || reset_hold
-                    || ld_in_valid
                     || (config_valid != ld_in_ready)
                     || skid_busy
                     || filter_busy
@@ -80,7 +82,7 @@ module load_port (
   wire        beat_first_copy;
 
   carrier_filter u_filter (
-    .clk         (unit_clk),
+    .clk         (clk),
     .rst         (reset_hold),
     .flush       (gram_flush),
     .enable      (enable),
@@ -95,7 +97,7 @@ module load_port (
   // The ready register also clears on the unregistered reset, so that no
   // beat is taken in the cycle in which the registered reset acts.
   skid_buffer u_skid (
-    .clk             (unit_clk),
+    .clk             (clk),
     .rst             (reset_hold),
     .ready_clear     (rst),
     .config_valid    (config_valid),
