@@ -130,13 +130,15 @@ module core_registers (
 
   wire [63:0] merge_base = state == MERGE_WRITE ? weight_data : cache_data;
   reg  [63:0] merged;
-  integer     lane;
+  integer     byte_lane;
 
+  // Constant part-select offsets only: a variable offset on the left-hand
+  // side is read differently by the mutation tool's front end.
   always @* begin
     merged = merge_base;
-    for (lane = 0; lane < 4; lane = lane + 1) begin
-      if (apply_strobes[lane]) begin
-        merged[32 * apply_half + 8 * lane +: 8] = apply_data[8 * lane +: 8];
+    for (byte_lane = 0; byte_lane < 8; byte_lane = byte_lane + 1) begin
+      if (apply_strobes[byte_lane % 4] && apply_half == byte_lane / 4) begin
+        merged[8 * byte_lane +: 8] = apply_data[8 * (byte_lane % 4) +: 8];
       end
     end
   end

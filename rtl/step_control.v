@@ -81,6 +81,8 @@ module step_control (
   // Step count and results, cleared at job start
   // --------------------------------------------------------------------------
 
+  integer user;
+
   always @(posedge clk) begin
     if (job_start) begin
       step         <= 5'd0;
@@ -96,7 +98,11 @@ module step_control (
       end else begin
         step         <= next_step;
         done_users   <= next_step;
-        done_indices[6*step[3:0] +: 6] <= winner_candidate;
+        for (user = 0; user < 16; user = user + 1) begin
+          if (step[3:0] == user) begin
+            done_indices[6*user +: 6] <= winner_candidate;
+          end
+        end
       end
     end
   end
