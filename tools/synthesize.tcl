@@ -38,7 +38,9 @@ read_sdc -read_dir $sdc_helper_dir $func_sdc
 set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits
 
 # ---- Build -------------------------------------------------------------------
-synthesize -effort $synth_effort
+# The inner stages and the hints guide the equivalence check; they leave the
+# netlist as it is.
+synthesize -effort $synth_effort -stages $build/synth_stages
 
 # ---- Reports -----------------------------------------------------------------
 report_results
@@ -73,3 +75,4 @@ close $summary
 
 # ---- Netlist -----------------------------------------------------------------
 write_netlist -flat -paths $synth_netlist
+write_hints $build/synth_hints

@@ -16,6 +16,10 @@ SYNTHESIZE = $(SYNTHESIS_TOOL) --run-record $(BUILD)/synth.record.json tools/syn
 # One stage script a run; the thread count comes from the flow settings.
 LAYOUT = $(LAYOUT_TOOL) -no_init -no_splash -exit
 
+# ---- Equivalence -------------------------------------------------------------
+# Proves a netlist of the flow against the RTL; the argument is the netlist.
+EQUIVALENCE = tools/equivalence.sh
+
 # ---- Versions ----------------------------------------------------------------
 TOOL_VERSIONS = for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(EQUIVALENCE_TOOL); do \
                   $$tool --version | head -n 1; done; $(SIMULATOR_TOOL) --version | head -n 1
