@@ -9,10 +9,11 @@ BUILD     ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 export BUILD RTL_FILES
 
-.PHONY: all synth floorplan scan gplace stitch place check_floorplan check_floorplan_fails tool_versions clean FORCE
+.PHONY: all synth floorplan scan gplace stitch place cts groute route eco final images early eqcheck \
+        check_floorplan check_floorplan_fails tool_versions clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: final
 
 # ---- Stage inputs ------------------------------------------------------------
 # A stage runs again when the content of its inputs changes: their checksums,
@@ -27,13 +28,23 @@ scan_inputs      := $(layout_inputs) flow/scan_swap.tcl $(BUILD)/floorplan.odb
 gplace_inputs    := $(layout_inputs) flow/global_place.tcl $(BUILD)/scan.odb
 stitch_inputs    := $(layout_inputs) flow/scan_stitch.tcl $(BUILD)/gplace.odb
 place_inputs     := $(layout_inputs) flow/detail_place.tcl $(BUILD)/stitch.odb
+cts_inputs       := $(layout_inputs) flow/clock_tree.tcl $(BUILD)/place.odb
+groute_inputs    := $(layout_inputs) flow/global_route.tcl $(BUILD)/cts.odb
+route_inputs     := $(layout_inputs) flow/detail_route.tcl $(BUILD)/groute.odb
+eco_inputs       := $(layout_inputs) flow/eco.tcl $(BUILD)/route.odb
+final_inputs     := $(layout_inputs) flow/final.tcl $(BUILD)/eco.odb
 
 synth_section     := Synthesis
 floorplan_section := Floorplan
 scan_section      := Scan
 gplace_section    := Global placement
 stitch_section    := Scan
-place_section     := Detailed placement
+place_section     := Detailed placement|Timing repair
+cts_section       := Clock tree|Timing repair|Detailed placement
+groute_section    := Global route|Timing repair|Detailed placement
+route_section     := Global route|Detailed route
+eco_section       := Global route|Timing repair|Detailed placement|Detailed route
+final_section     := Final|Detailed route
 
 $(BUILD)/synth.inputs: FORCE
 $(BUILD)/floorplan.inputs: FORCE | $(BUILD)/synth.v
@@ -41,6 +52,11 @@ $(BUILD)/scan.inputs: FORCE | $(BUILD)/floorplan.odb
 $(BUILD)/gplace.inputs: FORCE | $(BUILD)/scan.odb
 $(BUILD)/stitch.inputs: FORCE | $(BUILD)/gplace.odb
 $(BUILD)/place.inputs: FORCE | $(BUILD)/stitch.odb
+$(BUILD)/cts.inputs: FORCE | $(BUILD)/place.odb
+$(BUILD)/groute.inputs: FORCE | $(BUILD)/cts.odb
+$(BUILD)/route.inputs: FORCE | $(BUILD)/groute.odb
+$(BUILD)/eco.inputs: FORCE | $(BUILD)/route.odb
+$(BUILD)/final.inputs: FORCE | $(BUILD)/eco.odb
 
 $(BUILD)/%.inputs:
 	@mkdir -p $(@D)
@@ -58,7 +74,7 @@ floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
 gplace: $(BUILD)/gplace.odb
 stitch: $(BUILD)/stitch.odb
-place: $(BUILD)/place.odb
+place: $(BUILD)/place.odb doc/placement.png
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	$(LAYOUT) -log $(BUILD)/floorplan.log flow/floorplan.tcl > /dev/null || { tail -n 20 $(BUILD)/floorplan.log; exit 1; }
@@ -76,6 +92,62 @@ $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(LAYOUT) -log $(BUILD)/place.log flow/detail_place.tcl > /dev/null || { tail -n 20 $(BUILD)/place.log; exit 1; }
 	@cat $(BUILD)/reports/place.rpt
 
+cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.gds doc/layout.png
+
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+	$(LAYOUT) -log $(BUILD)/cts.log flow/clock_tree.tcl > /dev/null || { tail -n 20 $(BUILD)/cts.log; exit 1; }
+	@cat $(BUILD)/reports/cts.rpt
+
+$(BUILD)/groute.odb: $(BUILD)/groute.inputs
+	$(LAYOUT) -log $(BUILD)/groute.log flow/global_route.tcl > /dev/null || { tail -n 20 $(BUILD)/groute.log; exit 1; }
+	@cat $(BUILD)/reports/groute.rpt
+
+$(BUILD)/route.odb: $(BUILD)/route.inputs
+	$(LAYOUT) -log $(BUILD)/route.log flow/detail_route.tcl > /dev/null || { tail -n 20 $(BUILD)/route.log; exit 1; }
+	@cat $(BUILD)/reports/route.rpt
+
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	$(LAYOUT) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { tail -n 20 $(BUILD)/eco.log; exit 1; }
+	@cat $(BUILD)/reports/eco.rpt
+
+$(BUILD)/final.odb: $(BUILD)/final.inputs
+	$(LAYOUT) -log $(BUILD)/final.log flow/final.tcl > /dev/null || { tail -n 20 $(BUILD)/final.log; exit 1; }
+	@cat $(BUILD)/reports/final.rpt
+
+# ---- GDS ---------------------------------------------------------------------
+# KLayout streams the final DEF and merges the kit's cell layouts; the SRAM
+# abstracts have no layout in the kit and stay empty.
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/final.def $@ > $(BUILD)/gds.log 2>&1 || { tail -n 20 $(BUILD)/gds.log; exit 1; }
+
+# ---- Pictures ----------------------------------------------------------------
+# openroad draws the layout; the colours are then reduced to keep the file
+# small enough to commit.
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+picture = IMAGE_DEF=$(1) IMAGE_PNG=$(BUILD)/$(notdir $(2)) IMAGE_WIRES=$(3) $(PICTURE) scripts/layout_image.tcl > $(BUILD)/$(basename $(notdir $(2))).log 2>&1 \
+          && magick $(BUILD)/$(notdir $(2)) -colors 16 -strip $(2)
+
+images: doc/placement.png doc/layout.png
+
+doc/placement.png: $(BUILD)/place.odb scripts/layout_image.tcl
+	$(call picture,$(BUILD)/place.def,$@,0)
+
+doc/layout.png: $(BUILD)/final.odb scripts/layout_image.tcl
+	$(call picture,$(BUILD)/final.def,$@,1)
+
+# ---- Equivalence -------------------------------------------------------------
+# The final netlist, scan chains stitched, against the RTL.
+eqcheck: $(BUILD)/final.odb
+	$(EQUIVALENCE) $(BUILD)/final.v
+
+# ---- Early sign-off ----------------------------------------------------------
+early: $(BUILD)/place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def
+
 # ---- Floorplan check ---------------------------------------------------------
 # The design is held to the floorplan and scan targets at the start (after the
 # scan swap) and placed; the check must also fail on a floorplan that breaks
@@ -89,7 +161,7 @@ check_floorplan_fails:
 	@mkdir -p $(BUILD)
 	@CHECK_DEF=tests/cases/bad_floorplan.def $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/check_bad_floorplan.log 2>&1; \
 	 status=$$?; grep -E '^(FAIL|PASS) |CHECK' $(BUILD)/check_bad_floorplan.log; \
-	 for item in outline/aspect macros/gram_rows macros/vector_side pins/sides pins/pairs pins/clocks scan/chains; do \
+	 for item in outline/aspect macros/gram_rows macros/vector_side macros/vector_lane pins/sides pins/pairs pins/clocks scan/chains; do \
 	   grep -q "^FAIL $$item " $(BUILD)/check_bad_floorplan.log || { echo "not detected: $$item"; exit 1; }; \
 	 done; \
 	 test $$status -eq 1 && grep -q '^FLOORPLAN CHECK FAIL' $(BUILD)/check_bad_floorplan.log

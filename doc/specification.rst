@@ -347,11 +347,13 @@ its own domain and distributed through one register stage for each unit.
 Only control state is reset. Both clocks must run while either reset is
 asserted. A reset pin that is low for one period of its own clock resets its
 domain completely. The port rules below, which count from the rising edge of
-the pin, need rst_n low for at least 3 clk cycles and hresetn low for at
-least 2 hclk cycles, because the internal reset starts up to 3 edges after
-the pin is sampled low. A beat or an AHB access taken before the internal
-reset has started belongs to the traffic before the reset and is dropped
-with it.
+the pin, need rst_n low for at least 5 clk cycles and hresetn low for at
+least 2 hclk cycles, because the internal reset reaches the ports up to 4
+edges after the pin is sampled low. A beat or an AHB access taken before the
+internal reset has reached its port belongs to the traffic before the reset
+and is dropped with it. Beats held in the input register when a core reset
+acts are dropped too, forwarded ones included, so the east neighbor then
+sees a frame cut short.
 
 The write FIFO is reset as a whole by either reset. A reset in one domain
 holds that domain's side of the FIFO in reset and asks the other domain to
@@ -453,9 +455,10 @@ path spans more than half the die in one cycle.
 10.1 Size
 ---------
 
-The planned area is given in the table below. The standard-cell figure is
-replaced by the synthesized area with scan flops before the outline is
-frozen.
+The core is sized by the floorplan stage from the synthesized netlist of
+run R3 (LANES = 4, 82,140 cells), with every flop counted at the size of its
+scan twin and the tap cells estimated at six a row. The areas are given in
+the table below.
 
 =============================================== ===========
 Item                                            Area (um2)
@@ -464,35 +467,54 @@ Item                                            Area (um2)
 8 fakeregfile_64x64 (8.36 x 28.0)               1,873
 fakeram7_256x32 (8.36 x 42.0)                   351
 fakeram7_128x64 (16.72 x 21.6)                  361
-Standard cells, about 80,000 at 0.15 um2        12,000
-Core at 62% utilization                         41,650
+Standard cells, synthesized with scan flops     14,287
+Tap cells (estimate)                            155
+Core at 62% utilization                         45,586
 =============================================== ===========
 
-With a height of 1.25 times the width, the core is then about 183 um wide
-and 229 um tall.
+The die height is 1.25 times the die width, with a core margin of 2.16 um
+on every side. The core is then 190.512 um wide and 239.760 um tall
+(45,677 um2), after its width is rounded to the 0.432 um pin pitch and its
+height to whole sets of eight rows (2.16 um). The die is 194.832 um by
+244.080 um.
 
 10.2 Placement
 --------------
 
-The lane tiles stand in two rows of four, north and south, with the Gram
-macros flush with the north and south core edges. In each row the order
-from west to east is lane logic, a Gram macro in R0 (pins west), a Gram
-macro mirrored (pins east), two lanes' logic, a Gram pair, and lane logic.
-Each vector macro lies in its lane's logic on the band side. A middle band
-of about 60 um carries the stream from west to east on M4 and M6, with the
-load port and skid register at its center, the factor unit and factor macro
-east of center, and the weight macro beside the gain compare tree. The AHB
+The lane tiles stand in two rows of two, with the Gram macros flush with
+the north and south core edges. Lanes 0 and 1 form the north row and lanes
+2 and 3 the south row. In each row the order from west to east is a Gram
+macro mirrored (pins east), the logic of one lane, a Gram macro in R0 (pins
+west), a Gram macro mirrored (pins east), the logic of the other lane, and a
+Gram macro in R0 (pins west). The two macros around a lane hold its own
+banks, bank l on the west side of lane l and bank l + 4 on the east side, so
+that both pin edges face the lane's logic. The lane's two vector macros (l
+and l + 4) stand back to back at the middle of its tile on the band side,
+with their pins facing out into the lane's logic. The cells of each lane and
+its gain pipeline, with the logic of its two Gram banks, are held to the
+tile by a placement region that reaches 5.4 um into the band.
+
+A middle band of about 72 um carries the stream from west to east on M4 and
+M6, with the load port and skid register at its center, the factor unit and
+factor macro east of center, and the weight macro beside the gain compare
+tree. The factor and weight macros stand 60 um east and west of the center,
+clear of the load port's wiring to the four center Gram macros. The AHB
 slave sits at the north edge center and the result streamer's output stage
 at the south edge center. West and east pins lie within the band's height.
-Every macro pin edge faces a channel of at least 10 um for hold buffers.
+Every macro pin edge faces a channel of at least 10 um for hold buffers, and
+the channels in front of the four center Gram macros go on through the band
+at the same low cell density.
 
 10.3 Power grid
 ---------------
 
 The grid has rails on M1 and M2 and straps on M8 and M9, which carry the
 macro's supply pins. Via stacks join them at a pitch chosen for a static
-drop of at most 2.5% on each rail. Each SRAM is joined from its M4 supply
-pins by a macro grid. Signals stay on M1 to M7.
+drop of at most 2.5% on each rail. A stack from a rail to an M9 strap is two
+cuts wide, so that its pads on M4 and M6 leave the horizontal tracks under
+the strap to the signals. Vias through V6 and V8 keep a cut pitch of
+0.114 um. Each SRAM is joined from its M4 supply pins by a macro grid.
+Signals stay on M1 to M7.
 
 11 Test
 =======

@@ -1,5 +1,5 @@
 # ==============================================================================
-# detail_place.tcl - port buffers, electrical repair and legal placement
+# detail_place.tcl - port buffers, repair and legal placement
 # ==============================================================================
 
 source flow/common.tcl
@@ -10,6 +10,10 @@ open_checkpoint stitch
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# ---- Setup repair ------------------------------------------------------------
+# Repair runs on the global placement, so that one legalization follows it.
+repair_timing -setup -setup_margin $setup_margin
 
 # ---- Legal placement ---------------------------------------------------------
 # The channel blockages have held global placement thin in front of the macro
@@ -22,6 +26,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 detailed_placement -max_displacement $detail_max_displacement
 improve_placement
+
+# Legalization moves cells out of the lane regions and lengthens wires, so a
+# second round of repair follows on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement -max_displacement $detail_max_displacement
 check_placement -verbose
 
 # ---- Checkpoint --------------------------------------------------------------

@@ -126,50 +126,64 @@ lassign [master_size $vector_master] vector_width vector_height
 lassign [master_size $factor_master] factor_width factor_height
 lassign [master_size $weight_master] weight_width weight_height
 
-# Lane tiles: banks 0 to 3 in the north row and 4 to 7 in the south row, each
-# row ordered west to east as lane, Gram (R0), Gram (MY), lane, lane, Gram (R0),
-# Gram (MY), lane. Each Gram macro faces its own lane's logic.
-set tile_width  [expr {($core_width - 4 * $gram_width) / 4.0}]
+# Lane tiles: this arrangement serves four lanes. Lanes 0 and 1 stand in the
+# north row and lanes 2 and 3 in the south row, each between the Gram macros
+# of its own two banks (bank l west of lane l, bank l + 4 east of it). A row
+# reads west to east: Gram (MY), lane, Gram (R0), Gram (MY), lane, Gram (R0),
+# so that every Gram pin edge faces its own lane's logic.
+if {$lanes != 4} {
+  error "floorplan: the lane tiles are laid out for 4 lanes, not $lanes"
+}
 set band_bottom [expr {$core_bottom + $gram_height}]
 set band_top    [expr {$core_top - $gram_height}]
-if {$tile_width < $vector_width + $pin_channel || $band_top - $band_bottom < $factor_height} {
+
+# The centre pair stands back to back on the site grid; the outer macros
+# touch the core's west and east edges.
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set middle     [snap $center_x $site_width]
+set gram_x [list \
+  $core_left \
+  [expr {$middle - $gram_width}] \
+  $middle \
+  [expr {floor(($core_right - $gram_width) / $site_width + 1e-6) * $site_width}]]
+set gram_orientation {MY R0 MY R0}
+set tiles [list \
+  [list [expr {$core_left + $gram_width}] [lindex $gram_x 1]] \
+  [list [expr {$middle + $gram_width}] [lindex $gram_x 3]]]
+set tile_width [expr {[lindex $tiles 0 1] - [lindex $tiles 0 0]}]
+if {$tile_width < 2 * ($vector_width + $pin_channel) || $band_top - $band_bottom < $factor_height} {
   error "floorplan: core of $core_width x $core_height um leaves no room for lane tiles and the band"
 }
 
-# West edges of each Gram pair snap to the site grid and the partner abuts it
-# exactly; the vector macros of the middle tiles stand back to back at the
-# centre.
-set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
-set middle     [snap $center_x $site_width]
-set pair_x [list \
-  [snap [expr {$core_left + $tile_width}] $site_width] \
-  [snap [expr {$core_left + 3 * $tile_width + 2 * $gram_width}] $site_width]]
-set gram_x [list \
-  [lindex $pair_x 0] [expr {[lindex $pair_x 0] + $gram_width}] \
-  [lindex $pair_x 1] [expr {[lindex $pair_x 1] + $gram_width}]]
-set tiles [list \
-  [list $core_left [lindex $pair_x 0]] \
-  [list [expr {[lindex $pair_x 0] + 2 * $gram_width}] $middle] \
-  [list $middle [lindex $pair_x 1]] \
-  [list [expr {[lindex $pair_x 1] + 2 * $gram_width}] $core_right]]
-set vector_x [list $core_left [expr {$middle - $vector_width}] $middle [expr {$core_right - $vector_width}]]
-set gram_orientation   {R0 MY R0 MY}
-set vector_orientation {MY R0 MY R0}
+# Gram bank of each slot: slots 0 to 3 west to east in the north row, 4 to 7
+# in the south row.
+proc bank_of_slot {slot} {
+  set lane [expr {2 * ($slot / 4) + ($slot % 4) / 2}]
+  return [expr {$lane + 4 * ($slot % 2)}]
+}
 
 set m4_pitch 0.048
 for {set slot 0} {$slot < 8} {incr slot} {
-  set position [expr {$slot % 4}]
-  set x_gram   [lindex $gram_x $position]
-  set x_vector [lindex $vector_x $position]
+  set bank [bank_of_slot $slot]
   if {$slot < 4} {
-    set y_gram   [expr {$core_top - $gram_height}]
-    set y_vector $y_gram
+    set y_gram [expr {$core_top - $gram_height}]
   } else {
-    set y_gram   $core_bottom
-    set y_vector [expr {floor(($core_bottom + $gram_height - $vector_height) / $m4_pitch) * $m4_pitch}]
+    set y_gram $core_bottom
   }
-  place_at [lindex $grams $slot]   $x_gram   $y_gram   [lindex $gram_orientation $position]
-  place_at [lindex $vectors $slot] $x_vector $y_vector [lindex $vector_orientation $position]
+  place_at [lindex $grams $bank] [lindex $gram_x [expr {$slot % 4}]] $y_gram [lindex $gram_orientation [expr {$slot % 4}]]
+}
+# A lane's two vector macros stand back to back at the middle of its tile on
+# the band side, pins facing out into the lane logic.
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lassign [lindex $tiles [expr {$lane % 2}]] x1 x2
+  set tile_middle [snap [expr {($x1 + $x2) / 2.0}] $site_width]
+  if {$lane < 2} {
+    set y_vector $band_top
+  } else {
+    set y_vector [expr {floor(($band_bottom - $vector_height) / $m4_pitch) * $m4_pitch}]
+  }
+  place_at [lindex $vectors $lane]                   [expr {$tile_middle - $vector_width}] $y_vector R0
+  place_at [lindex $vectors [expr {$lane + $lanes}]] $tile_middle                          $y_vector MY
 }
 
 # Band: the factor macro east of centre facing west, the weight macro west of
@@ -183,34 +197,41 @@ place_at [lindex $weight 0] \
   [expr {round(($band_center - $weight_height / 2.0) / $m4_pitch) * $m4_pitch}] MY
 
 # ---- Lane regions ------------------------------------------------------------
-# Each lane's cells, its gain pipe with them, are held to the tiles of its own
-# Gram banks (bank b belongs to lane b mod LANES), widened into the band by
-# lane_region_reach. Other cells may share the tiles.
+# Each lane's cells, its gain pipe and the logic of its two Gram banks with
+# them, are held to its own tile, widened into the band by lane_region_reach.
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set region [odb::dbRegion_create $block lane_$lane]
   $region setRegionType INCLUSIVE
-  for {set slot $lane} {$slot < 8} {incr slot $lanes} {
-    lassign [lindex $tiles [expr {$slot % 4}]] x1 x2
-    if {$slot < 4} {
-      set y1 [expr {$band_top - $lane_region_reach}]
-      set y2 $core_top
-    } else {
-      set y1 $core_bottom
-      set y2 [expr {$band_bottom + $lane_region_reach}]
-    }
-    odb::dbBox_create $region [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
+  lassign [lindex $tiles [expr {$lane % 2}]] x1 x2
+  if {$lane < 2} {
+    set y1 [expr {$band_top - $lane_region_reach}]
+    set y2 $core_top
+  } else {
+    set y1 $core_bottom
+    set y2 [expr {$band_bottom + $lane_region_reach}]
   }
+  odb::dbBox_create $region [to_dbu $x1] [to_dbu $y1] [to_dbu $x2] [to_dbu $y2]
   set group [odb::dbGroup_create $region lane_$lane]
-  set prefix [string map [list LANE $lane] $lane_instances]
+  set prefixes [list [string map [list LANE $lane] $lane_instances]]
+  for {set bank $lane} {$bank < 8} {incr bank $lanes} {
+    lappend prefixes [string map [list BANK $bank] $bank_instances]
+  }
   set members 0
   foreach inst [$block getInsts] {
-    if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0 && ![[$inst getMaster] isBlock]} {
-      $group addInst $inst
-      incr members
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        $group addInst $inst
+        incr members
+        break
+      }
     }
   }
   if {$members == 0} {
-    error "floorplan: no cells match $prefix for lane $lane"
+    error "floorplan: no cells match $prefixes for lane $lane"
   }
 }
 
@@ -271,6 +292,14 @@ foreach inst [concat $grams $vectors $factor $weight] {
     set channel [list $x2 $y1 [expr {min($core_right, $x2 + $pin_channel)}] $y2]
   }
   create_blockage -region $channel -max_density $channel_density
+}
+
+# The write data of the four centre Gram macros runs from the load port up and
+# down the channels in front of their pins. Where these channels cross the
+# band, dense band logic choked the first global routes, so the channels go on
+# through the band at the same low density.
+foreach x [list [expr {[lindex $gram_x 1] - $pin_channel}] [expr {[lindex $gram_x 2] + $gram_width}]] {
+  create_blockage -region [list $x $band_bottom [expr {$x + $pin_channel}] $band_top] -max_density $channel_density
 }
 
 # ---- Rows and taps -----------------------------------------------------------
@@ -348,6 +377,11 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Via arrays at pdngen's own cut pitch break the kit's spacing rules on V6
+# and V8, so every stack through them takes a wider pitch. A stack from a rail
+# to an M9 strap is held to a few columns of cuts: as wide as the strap, its
+# pads on M4 and M6 at every row took the horizontal tracks of the band under
+# each strap, where global routes overflowed.
 # Rails reach the M9 straps through stacked vias. The M8 straps are narrow
 # and lie on rails of their own net, clear of the other net's stacks, and form
 # a grid of their own, built after the rails: the channel repair of a grid
@@ -357,20 +391,24 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $m9_strap_pitch -offset [expr {$m9_strap_pitch / 2.0}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $via_cut_pitch -max_columns $rail_via_columns
 
+# An M8 strap lies on a rail of its own net, so the rails' stacks pass its
+# crossings with the M9 straps. Its own M8-M9 vias take the same single row
+# and columns as those stacks and coincide with their cuts; a wider array put
+# cuts beside them at less than the V8 spacing.
 define_pdn_grid -name mesh -voltage_domains CORE -pins {M8}
 add_pdn_stripe -grid mesh -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch \
   -offset [expr {$m8_rail_offset * $row_height}] \
   -spacing [expr {$m8_rail_spacing * $row_height - $m8_strap_width}]
-add_pdn_connect -grid mesh -layers {M8 M9}
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $via_cut_pitch -max_rows 1 -max_columns $rail_via_columns
 
 # Each SRAM has its supply pins on M4. M5 straps across the macro join them
 # to the M8 straps above.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macros -halo $macro_halo
 add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2.0}]
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $via_cut_pitch
 
 pdngen
 

@@ -6,7 +6,10 @@ source flow/common.tcl
 open_checkpoint scan
 
 # ---- Placement ---------------------------------------------------------------
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# The load port at the band centre fans out to all eight Gram banks, and the
+# first global routes overflowed around the centre pair of Gram macros, so
+# placement also spreads cells where routes crowd.
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 # ---- Checkpoint --------------------------------------------------------------
 estimate_parasitics -placement

@@ -3,15 +3,18 @@
 # ==============================================================================
 
 # ---- Design ------------------------------------------------------------------
-set design          hornpipe_mus
-set lanes           4
-set func_sdc        constraints/func.sdc
-set sdc_helper_dir  /opt/signoff
-set core_reset      rst_n
-set fabric_reset    hresetn
-set threads         8
-set build           [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$design"}]
-set rtl_files       [expr {[info exists ::env(RTL_FILES)] ? $::env(RTL_FILES) : [lsort [glob rtl/*.v]]}]
+set design            hornpipe_mus
+set lanes             4
+set func_sdc          constraints/func.sdc
+set sdc_helper_dir    /opt/signoff
+set core_reset        rst_n
+set fabric_reset      hresetn
+set threads           8
+set slvt_share_limit  0.25
+set report_path_count 20
+set clock_tree_stages {cts groute route eco final}
+set build             [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/$design"}]
+set rtl_files         [expr {[info exists ::env(RTL_FILES)] ? $::env(RTL_FILES) : [lsort [glob rtl/*.v]]}]
 
 # ---- Kit ---------------------------------------------------------------------
 set platform_dir    $::env(FLOW_HOME)/platforms/asap7
@@ -21,6 +24,7 @@ set site            asap7sc7p5t
 set tracks_tcl      $platform_dir/openRoad/make_tracks.tcl
 set rc_tcl          $platform_dir/setRC.tcl
 set tech_lef        $lef_dir/asap7_tech_1x_201209.lef
+set clock_wire_layer M5
 
 # Threshold flavours, as the kit names its files (LVT) and cells (L).
 set flavours        {LVT L RVT R}
@@ -67,7 +71,10 @@ set tap_distance         25
 set macro_halo           1.0
 set pin_channel          10.0
 set channel_density      30
-set band_macro_offset    12.0
+# The factor and weight macros stand this far east and west of the centre.
+# Nearer the centre (12 and 36 um), the load port's wiring to the Gram banks
+# crossed them and overflowed the global routes.
+set band_macro_offset    60.0
 set signal_layers        M2-M7
 set clock_layers         M4-M7
 set stream_pin_layers    {M4 M6}
@@ -81,10 +88,12 @@ set vector_master        fakeregfile_64x64
 set factor_master        fakeram7_256x32
 set weight_master        fakeram7_128x64
 
-# Instance path of each lane's logic (LANE stands for its index), and how far
-# its placement region reaches from the lane tile into the band.
+# Instance paths of each lane's logic and of its Gram banks' logic (LANE and
+# BANK stand for their indices), and how far the lane's placement region
+# reaches from its tile into the band.
 set lane_instances       {u_compute_core.g_lane[LANE].}
-set lane_region_reach    40.0
+set bank_instances       {g_bank[BANK].}
+set lane_region_reach    5.4
 
 # Power grid: M1/M2 rails, M8/M9 straps, stacked vias from the M2 rails to
 # every M9 strap. The M9 pitch sets the length of rail between feeds.
@@ -98,6 +107,8 @@ set m8_rail_offset       20
 set m8_rail_spacing      5
 set macro_strap_width    0.12
 set macro_strap_pitch    2.16
+set via_cut_pitch        {0.114 0.114}
+set rail_via_columns     2
 
 # ---- Scan --------------------------------------------------------------------
 set scan_enable          scan_en
@@ -113,3 +124,38 @@ set place_seed           1
 
 # ---- Detailed placement ------------------------------------------------------
 set detail_max_displacement 50
+
+# ---- Clock tree --------------------------------------------------------------
+# LVT clock buffers keep the insertion delay within the specification's
+# 380 ps.
+set clock_root_buffer    BUFx24_ASAP7_75t_L
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew       30
+set clock_max_slew       60
+set max_gate_levels      2
+set sram_clock_port      clk
+set sram_clock_pins      {clk rclk wclk}
+
+# ---- Global route ------------------------------------------------------------
+set groute_adjustment    0.25
+set groute_iterations    50
+
+# ---- Detailed route ----------------------------------------------------------
+set route_iterations     64
+set extraction_rules     $platform_dir/rcx_patterns.rules
+
+# ---- Timing repair -----------------------------------------------------------
+# Margins in ps beyond the constraints' own uncertainty. The hold margin
+# covers the few ps that flat timing in the chip reads worse than the block.
+set setup_margin         0
+set hold_margin          10
+
+# ---- Final -------------------------------------------------------------------
+# Fill comes in every flavour, since a gap takes the implant of its
+# neighbours.
+set fill_cells {}
+foreach {flavour tag} $flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}

@@ -138,8 +138,17 @@ foreach inst $macros {
 }
 verdict [expr {[llength $bad] == 0}] macros/placement "fixed, inside the core, pins west (R0) or east (MY); [join $bad {, }]"
 
-# Gram macros: four flush with the north core edge and four with the south,
-# in back-to-back pairs, each pin edge facing lane logic.
+# Gram macros, in the arrangement for four lanes: four flush with the north
+# core edge and four with the south.
+# A row reads west to east: MY on the west core edge, lane tile, R0 and MY back
+# to back, lane tile, R0 on the east core edge, so that every pin edge faces
+# a lane tile. The two macros around a tile are the banks of one lane, lanes
+# 0 and 1 in the north row and 2 and 3 in the south row.
+proc index_of {inst} {
+  regexp {\[([0-9]+)\]} [string map {\\ {}} [$inst getName]] -> index
+  return $index
+}
+
 set rows {north {} south {}}
 set bad {}
 foreach inst $grams {
@@ -152,16 +161,33 @@ foreach inst $grams {
     lappend bad "[$inst getName] not flush"
   }
 }
-foreach row {north south} {
-  set members [lsort -real -index 0 [lmap inst [dict get $rows $row] {list [lindex [box $inst] 0] $inst}]]
+set site_width 0.054
+set tiles {}
+foreach row {north south} row_lanes {{0 1} {2 3}} {
+  set members [lmap entry [lsort -real -index 0 [lmap inst [dict get $rows $row] {list [lindex [box $inst] 0] $inst}]] {lindex $entry 1}]
   if {[llength $members] != 4} {
     lappend bad "$row row has [llength $members]"
     continue
   }
-  foreach {west east} [lmap entry $members {lindex $entry 1}] {
-    if {[$west getOrient] ne "R0" || [$east getOrient] ne "MY" || abs([lindex [box $west] 2] - [lindex [box $east] 0]) > 0.05} {
-      lappend bad "[$west getName] and [$east getName] are no back-to-back pair"
+  set orientations [lmap inst $members {$inst getOrient}]
+  if {$orientations ne {MY R0 MY R0}} {
+    lappend bad "$row row turned $orientations"
+  }
+  lassign $members west_edge pair_west pair_east east_edge
+  if {abs([lindex [box $west_edge] 0] - $core_x1) > 1e-3 || $core_x2 - [lindex [box $east_edge] 2] > $site_width} {
+    lappend bad "$row row not flush with the west and east core edges"
+  }
+  if {abs([lindex [box $pair_west] 2] - [lindex [box $pair_east] 0]) > 0.05} {
+    lappend bad "[$pair_west getName] and [$pair_east getName] are no back-to-back pair"
+  }
+  foreach {west east} [list $west_edge $pair_west $pair_east $east_edge] lane $row_lanes {
+    set banks [lsort -integer [list [index_of $west] [index_of $east]]]
+    if {$banks ne [list $lane [expr {$lane + $lanes}]]} {
+      lappend bad "banks $banks around the tile of lane $lane"
     }
+    lassign [box $west] - tile_y1 tile_x1 tile_y2
+    lassign [box $east] tile_x2
+    dict set tiles $lane [list $tile_x1 $tile_y1 $tile_x2 $tile_y2]
   }
 }
 verdict [expr {[llength $bad] == 0}] macros/gram_rows [join $bad {, }]
@@ -177,7 +203,8 @@ foreach inst [dict get $rows south] {
 verdict [expr {$north_bottom - $south_top > 0}] macros/band \
   [format "band from %.3f to %.3f um" $south_top $north_bottom]
 
-# Vector macros lie in the lane rows at the band side.
+# Vector macros lie in the lane rows at the band side, each inside the tile of
+# its own lane (vector bank v belongs to lane v mod LANES).
 set bad {}
 foreach inst $vectors {
   lassign [box $inst] x1 y1 x2 y2
@@ -186,6 +213,17 @@ foreach inst $vectors {
   }
 }
 verdict [expr {[llength $bad] == 0}] macros/vector_side "[join $bad {, }]"
+
+set bad {}
+foreach inst $vectors {
+  set lane [expr {[index_of $inst] % $lanes}]
+  if {![dict exists $tiles $lane]} {
+    lappend bad "lane $lane has no tile for [$inst getName]"
+  } elseif {[overlap [box $inst] [dict get $tiles $lane]] < 0.999 * [overlap [box $inst] [box $inst]]} {
+    lappend bad "[$inst getName] outside the tile of lane $lane"
+  }
+}
+verdict [expr {[llength $bad] == 0}] macros/vector_lane "[join $bad {, }]"
 
 # Band macros lie within the band.
 set bad {}
@@ -243,6 +281,34 @@ foreach cell $cells {
   }
 }
 verdict [expr {[llength $bad] == 0}] channels/keep_out "no cell within $macro_halo um of a macro; [join [lrange $bad 0 5] {, }]"
+
+# ---- Lane tiles --------------------------------------------------------------
+# Placed lane cells lie in their own tile, widened into the band by the
+# region's reach.
+if {$stage eq "placed"} {
+  set outside {}
+  set counted 0
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    if {![dict exists $tiles $lane]} {
+      lappend outside "lane $lane has no tile"
+      continue
+    }
+    lassign [dict get $tiles $lane] x1 y1 x2 y2
+    set reach [list $x1 [expr {$y1 - $lane_region_reach - 1e-3}] $x2 [expr {$y2 + $lane_region_reach + 1e-3}]]
+    set prefix [string map [list LANE $lane] $lane_instances]
+    foreach cell $cells {
+      if {[string first $prefix [string map {\\ {}} [$cell getName]]] != 0} {
+        continue
+      }
+      incr counted
+      if {[overlap [box $cell] $reach] < 0.999 * [overlap [box $cell] [box $cell]]} {
+        lappend outside [$cell getName]
+      }
+    }
+  }
+  verdict [expr {[llength $outside] == 0 && $counted > 0}] lanes/tiles \
+    "$counted lane cells, [llength $outside] outside their tile; [join [lrange $outside 0 5] {, }]"
+}
 
 # ---- Pins --------------------------------------------------------------------
 proc pin_place {bterm} {
@@ -340,8 +406,9 @@ verdict [expr {[llength $bad] == 0}] pins/clocks "clock pins within $clock_pin_r
 # ---- Scan chains -------------------------------------------------------------
 # Each chain is followed from its scan_in port through SI and QN to its
 # scan_out port; buffers and inverters on the way are passed.
+# Repair also buffers data with the kit's clock inverters (CKINVDC).
 proc is_buffer {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc pass_buffers_forward {net} {

@@ -2,9 +2,10 @@
 # bad_floorplan.def - floorplan that breaks the floorplan check's rules
 # ==============================================================================
 # Planted faults: a square die, no standard cells, Gram bank 2 turned R270 and
-# Gram bank 5 off the core edge, vector macro 6 away from the band, the factor
-# macro outside the band, ld_in_valid on M5 and ld_out_valid off its partner's
-# offset, clk away from the edge centre, and no scan ports or chains.
+# Gram bank 6 off the core edge, vector macro 1 in the tile of lane 0, vector
+# macro 6 away from the band, the factor macro outside the band, ld_in_valid
+# on M5 and ld_out_valid off its partner's offset, clk away from the edge
+# centre, and no scan ports or chains.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -15,22 +16,22 @@ ROW ROW_0 asap7sc7p5t 2160 2160 FS DO 3664 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 2160 2430 N DO 3664 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 2160 197640 N DO 3664 BY 1 STEP 54 0 ;
 COMPONENTS 18 ;
-    - g_bank\[0\].u_gram_bank.u_ram.u_ram fakeram_256x128 + FIXED ( 30000 113910 ) N ;
-    - g_bank\[1\].u_gram_bank.u_ram.u_ram fakeram_256x128 + FIXED ( 46720 113910 ) FN ;
-    - g_bank\[2\].u_gram_bank.u_ram.u_ram fakeram_256x128 + FIXED ( 120000 113910 ) E ;
-    - g_bank\[3\].u_gram_bank.u_ram.u_ram fakeram_256x128 + FIXED ( 136720 113910 ) FN ;
-    - g_bank\[4\].u_gram_bank.u_ram.u_ram fakeram_256x128 + FIXED ( 30000 2160 ) N ;
-    - g_bank\[5\].u_gram_bank.u_ram.u_ram fakeram_256x128 + FIXED ( 46720 40000 ) FN ;
-    - g_bank\[6\].u_gram_bank.u_ram.u_ram fakeram_256x128 + FIXED ( 120000 2160 ) N ;
-    - g_bank\[7\].u_gram_bank.u_ram.u_ram fakeram_256x128 + FIXED ( 136720 2160 ) FN ;
-    - u_compute_core.g_vector\[0\].u_vector_ram.u_ram fakeregfile_64x64 + FIXED ( 2160 113910 ) FN ;
-    - u_compute_core.g_vector\[1\].u_vector_ram.u_ram fakeregfile_64x64 + FIXED ( 80000 113910 ) N ;
-    - u_compute_core.g_vector\[2\].u_vector_ram.u_ram fakeregfile_64x64 + FIXED ( 100000 113910 ) FN ;
-    - u_compute_core.g_vector\[3\].u_vector_ram.u_ram fakeregfile_64x64 + FIXED ( 180000 113910 ) N ;
-    - u_compute_core.g_vector\[4\].u_vector_ram.u_ram fakeregfile_64x64 + FIXED ( 2160 58160 ) FN ;
-    - u_compute_core.g_vector\[5\].u_vector_ram.u_ram fakeregfile_64x64 + FIXED ( 80000 58160 ) N ;
-    - u_compute_core.g_vector\[6\].u_vector_ram.u_ram fakeregfile_64x64 + FIXED ( 100000 150000 ) FN ;
-    - u_compute_core.g_vector\[7\].u_vector_ram.u_ram fakeregfile_64x64 + FIXED ( 180000 58160 ) N ;
+    - g_bank\[0\].u_gram_bank.u_ram.u_ram fakeram_256x128 + FIXED ( 2160 113910 ) FN ;
+    - g_bank\[4\].u_gram_bank.u_ram.u_ram fakeram_256x128 + FIXED ( 84368 113910 ) N ;
+    - g_bank\[1\].u_gram_bank.u_ram.u_ram fakeram_256x128 + FIXED ( 101088 113910 ) FN ;
+    - g_bank\[5\].u_gram_bank.u_ram.u_ram fakeram_256x128 + FIXED ( 183296 113910 ) N ;
+    - g_bank\[2\].u_gram_bank.u_ram.u_ram fakeram_256x128 + FIXED ( 2160 2160 ) E ;
+    - g_bank\[6\].u_gram_bank.u_ram.u_ram fakeram_256x128 + FIXED ( 84368 40000 ) N ;
+    - g_bank\[3\].u_gram_bank.u_ram.u_ram fakeram_256x128 + FIXED ( 101088 2160 ) FN ;
+    - g_bank\[7\].u_gram_bank.u_ram.u_ram fakeram_256x128 + FIXED ( 183296 2160 ) N ;
+    - u_compute_core.g_vector\[0\].u_vector_ram.u_ram fakeregfile_64x64 + FIXED ( 43264 113910 ) N ;
+    - u_compute_core.g_vector\[4\].u_vector_ram.u_ram fakeregfile_64x64 + FIXED ( 51624 113910 ) FN ;
+    - u_compute_core.g_vector\[1\].u_vector_ram.u_ram fakeregfile_64x64 + FIXED ( 60000 113910 ) N ;
+    - u_compute_core.g_vector\[5\].u_vector_ram.u_ram fakeregfile_64x64 + FIXED ( 150552 113910 ) FN ;
+    - u_compute_core.g_vector\[2\].u_vector_ram.u_ram fakeregfile_64x64 + FIXED ( 43264 58160 ) N ;
+    - u_compute_core.g_vector\[6\].u_vector_ram.u_ram fakeregfile_64x64 + FIXED ( 51624 150000 ) FN ;
+    - u_compute_core.g_vector\[3\].u_vector_ram.u_ram fakeregfile_64x64 + FIXED ( 142192 58160 ) N ;
+    - u_compute_core.g_vector\[7\].u_vector_ram.u_ram fakeregfile_64x64 + FIXED ( 150552 58160 ) FN ;
     - u_sequencer.u_result_buffers.u_factor_ram.u_ram fakeram7_256x32 + FIXED ( 110000 90000 ) N ;
     - u_sequencer.u_core_registers.u_weight_ram.u_ram fakeram7_128x64 + FIXED ( 95000 90000 ) FN ;
 END COMPONENTS
