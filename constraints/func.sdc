@@ -89,10 +89,12 @@ set_input_delay {*}$core   -min 0             [get_ports rst_n]
 set_input_delay {*}$fabric -max $fabric_south [get_ports hresetn]
 set_input_delay {*}$fabric -min 0             [get_ports hresetn]
 
-# Asynchronous core reset: its way to the first stage is bounded by one period.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
-# Asynchronous fabric reset: its way to the first stage is bounded by one period.
-set_max_delay -ignore_clock_latency -from [get_ports hresetn] $hclk_period
+# Asynchronous core reset: the synchronizer takes it at any phase, so the bound
+# only keeps its way to the first stage short; it spans two periods because it
+# counts from the input delay above.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {2 * $clk_period}]
+# Asynchronous fabric reset: bounded the same way, by two fabric periods.
+set_max_delay -ignore_clock_latency -from [get_ports hresetn] [expr {2 * $hclk_period}]
 # The first stages may go metastable by design, so hold is not checked.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 

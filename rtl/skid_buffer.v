@@ -81,11 +81,12 @@ module skid_buffer (
   end
 
   // Main register
-  // The source select is the skid flag alone, and the east ready only
-  // enables the load, so it drives a few clock gates and no data select.
+  // The register loads whenever it is free, valid beat or not, so that
+  // ld_in_valid reaches only the valid flags; the source select is the skid
+  // flag alone.
   wire main_load;
 
-  assign main_load = main_free && (skid_valid || in_fire);
+  assign main_load = main_free;
 
   always @(posedge clk) begin
     if (main_load) begin
@@ -104,8 +105,10 @@ module skid_buffer (
   end
 
   // Skid register
+  // It follows the west pins while empty and holds once a stalled beat is
+  // in it.
   always @(posedge clk) begin
-    if (!skid_valid && in_fire) begin
+    if (!skid_valid) begin
       skid_data    <= in_data;
       skid_carrier <= in_carrier;
       skid_first   <= in_first;
