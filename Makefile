@@ -10,8 +10,10 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 export BUILD RTL_FILES
 
 .PHONY: all synth floorplan scan gplace stitch place cts groute route eco final images early eqcheck \
-        check_floorplan check_floorplan_fails tool_versions clean FORCE
+        check_floorplan check_floorplan_fails check_routed check_routed_fails vt_share vt_share_fails \
+        model_check bench ci signoff tool_versions clean FORCE
 .DELETE_ON_ERROR:
+SHELL := /bin/bash
 
 all: final
 
@@ -165,6 +167,43 @@ check_floorplan_fails:
 	   grep -q "^FAIL $$item " $(BUILD)/check_bad_floorplan.log || { echo "not detected: $$item"; exit 1; }; \
 	 done; \
 	 test $$status -eq 1 && grep -q '^FLOORPLAN CHECK FAIL' $(BUILD)/check_bad_floorplan.log
+
+# ---- Routed layout check -----------------------------------------------------
+# Unrouted nets, open supplies, illegal macros, router violations and negative
+# slack fail, unless signoff/pending lists the flow's own key; the check must
+# also fail on a layout that is placed but not routed.
+check_routed: $(BUILD)/final.odb
+	$(LAYOUT) scripts/check_routed.tcl | grep -E '^(PASS|FAIL|ROUTED) '; test $${PIPESTATUS[0]} -eq 0
+
+check_routed_fails: $(BUILD)/place.odb
+	@CHECK_STAGE=place $(LAYOUT) scripts/check_routed.tcl > $(BUILD)/check_unrouted.log 2>&1; \
+	 status=$$?; grep -E '^(FAIL|ROUTED) ' $(BUILD)/check_unrouted.log; \
+	 test $$status -eq 1 && grep -q '^FAIL nets/routed ' $(BUILD)/check_unrouted.log
+
+# ---- Threshold share ---------------------------------------------------------
+vt_share: $(BUILD)/final.odb
+	python3 scripts/check_vt_share.py $(BUILD)/final.def
+
+vt_share_fails:
+	@python3 scripts/check_vt_share.py tests/cases/bad_vt_share.def; test $$? -eq 1
+
+# ---- Model and bench ---------------------------------------------------------
+model_check:
+	python3 -m unittest discover model
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
+
+# ---- Continuous integration --------------------------------------------------
+# The model, the bench with its mutants, the flow through routing and its
+# checks, the early sign-off on the placed layout, and the equivalence of the
+# final netlist with the RTL.
+ci: model_check bench $(BUILD)/final.gds check_routed check_routed_fails check_floorplan \
+    check_floorplan_fails vt_share vt_share_fails early eqcheck
+
+# ---- Sign-off ----------------------------------------------------------------
+signoff: final
+	signoff run signoff/$(DESIGN).toml
 
 tool_versions:
 	@$(TOOL_VERSIONS)
