@@ -8,7 +8,8 @@ Run table
 
 Every run that decided something is listed in the table below, failed ones
 too. Slacks are at the SS corner in ps, with ideal clocks before the clock
-tree. Area is the placed standard-cell and macro area. A record of each run
+tree and propagated after it. Area is the placed standard-cell and macro
+area. Overflow counts global-route edges over the routing reserve. A record of each run
 is kept beside this file.
 
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================
@@ -19,4 +20,8 @@ R2   0628a5c    8       placement    -184.2   -3,477    -4.1   n/a      n/a     
 R3   a9ccbc0    4       synthesis    n/a      n/a       n/a    n/a      n/a       26,345       trial_synthesis.rst
 R4   a9ccbc0    4       global place failed: a lane region over 100% (GPL-0301)        n/a          trial_synthesis.rst
 R5   a9ccbc0    4       placement    -65.1    -555.6    -8.5   n/a      n/a       28,872       trial_synthesis.rst
+R6   5a460b0    4       placement    2.5      0         -8.3   n/a      n/a       28,957       first_routing.rst
+R6   5a460b0    4       clock tree   -70.9    -6,003    0.8    n/a      n/a       30,596       first_routing.rst
+R6   5a460b0    4       global route -69.8    -3,443    5.4    792      n/a       30,892       first_routing.rst
+R6   5a460b0    4       final        -55.7    -1,951    5.2    n/a      0         31,059       first_routing.rst
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================
