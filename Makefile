@@ -11,7 +11,8 @@ export BUILD RTL_FILES
 
 .PHONY: all synth floorplan scan gplace stitch place cts groute route eco final images early eqcheck \
         check_floorplan check_floorplan_fails check_routed check_routed_fails vt_share vt_share_fails \
-        model_check bench ci signoff tool_versions clean FORCE
+        model_check bench ci signoff check_clock_latency check_clock_latency_fails \
+        check_abutted_path check_abutted_path_fails tool_versions clean FORCE
 .DELETE_ON_ERROR:
 SHELL := /bin/bash
 
@@ -180,6 +181,39 @@ check_routed_fails: $(BUILD)/place.odb
 	 status=$$?; grep -E '^(FAIL|ROUTED) ' $(BUILD)/check_unrouted.log; \
 	 test $$status -eq 1 && grep -q '^FAIL nets/routed ' $(BUILD)/check_unrouted.log
 
+# ---- Clock insertion delay ---------------------------------------------------
+# Every register and SRAM clock pin at SS against the specification's limit;
+# the check must also fail at both clocks, and for no other reason, on a
+# limit of 200 ps.
+check_clock_latency: $(BUILD)/final.odb
+	$(LAYOUT) scripts/check_clock_latency.tcl | grep -E '^(PASS|FAIL|CLOCK|  )'; test $${PIPESTATUS[0]} -eq 0
+
+check_clock_latency_fails: $(BUILD)/final.odb
+	@CHECK_LATENCY_LIMIT=200 $(LAYOUT) scripts/check_clock_latency.tcl > $(BUILD)/check_latency_limit.log 2>&1; \
+	 status=$$?; grep -E '^(FAIL|CLOCK) ' $(BUILD)/check_latency_limit.log; \
+	 test $$status -eq 1 && test $$(grep -c '^FAIL ' $(BUILD)/check_latency_limit.log) -eq 2 \
+	   && grep -q '^PASS sinks/traced ' $(BUILD)/check_latency_limit.log \
+	   && grep -q '^PASS sinks/timed ' $(BUILD)/check_latency_limit.log \
+	   && grep -q '^FAIL latency/clk ' $(BUILD)/check_latency_limit.log \
+	   && grep -q '^FAIL latency/hclk ' $(BUILD)/check_latency_limit.log \
+	   && grep -q '^CLOCK LATENCY CHECK FAIL' $(BUILD)/check_latency_limit.log
+
+# ---- Abutted stream path -----------------------------------------------------
+# Both halves of every east-west pair summed against the clock period; the
+# check must also fail on both kinds of pair, and for no other reason, on a
+# period of 400 ps.
+check_abutted_path: $(BUILD)/final.odb
+	$(LAYOUT) scripts/check_abutted_path.tcl | grep -E '^(PASS|FAIL|ABUTTED|  )'; test $${PIPESTATUS[0]} -eq 0
+
+check_abutted_path_fails: $(BUILD)/final.odb
+	@CHECK_PERIOD=400 $(LAYOUT) scripts/check_abutted_path.tcl > $(BUILD)/check_abutted_period.log 2>&1; \
+	 status=$$?; grep -E '^(FAIL|ABUTTED) ' $(BUILD)/check_abutted_period.log; \
+	 test $$status -eq 1 && test $$(grep -c '^FAIL ' $(BUILD)/check_abutted_period.log) -eq 2 \
+	   && grep -q '^PASS abutted/pairs ' $(BUILD)/check_abutted_period.log \
+	   && grep -q '^FAIL abutted/stream ' $(BUILD)/check_abutted_period.log \
+	   && grep -q '^FAIL abutted/ready ' $(BUILD)/check_abutted_period.log \
+	   && grep -q '^ABUTTED PATH CHECK FAIL' $(BUILD)/check_abutted_period.log
+
 # ---- Threshold share ---------------------------------------------------------
 vt_share: $(BUILD)/final.odb
 	python3 scripts/check_vt_share.py $(BUILD)/final.def
@@ -199,11 +233,18 @@ bench:
 # checks, the early sign-off on the placed layout, and the equivalence of the
 # final netlist with the RTL.
 ci: model_check bench $(BUILD)/final.gds check_routed check_routed_fails check_floorplan \
-    check_floorplan_fails vt_share vt_share_fails early eqcheck
+    check_floorplan_fails vt_share vt_share_fails check_abutted_path check_abutted_path_fails \
+    check_clock_latency_fails early eqcheck
 
 # ---- Sign-off ----------------------------------------------------------------
+# The whole sign-off, then the project's own checks; every one runs, and the
+# target fails if any of them fails.
+OWN_CHECKS = check_routed check_floorplan vt_share check_clock_latency check_abutted_path
+
 signoff: final
-	signoff run signoff/$(DESIGN).toml
+	status=0; signoff run signoff/$(DESIGN).toml || status=1; \
+	 for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	 exit $$status
 
 tool_versions:
 	@$(TOOL_VERSIONS)
