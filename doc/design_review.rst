@@ -46,11 +46,11 @@ DR-7  With zero-residual padding and the lowest THRESHOLD,     serious  Eligibil
       selection chose users with a zero residual and took the           travels with each gain, and a job stops when no candidate   and 54 zero columns, zero weights, ties,
       reciprocal square root of zero.                                   is eligible (specification 1.2).                            MAX_USERS 1 and 16, THRESHOLD at step 0)
 DR-8  Three gate levels put a lane register at 386 to 487 ps   serious  At most two gate levels, inferred gates above 20 fF of     own insertion-delay script at SS on the routed
-      of insertion delay at SS, and the tree's taps lay in the          ICGx4 or larger, taps in the lane logic, budget of 200,     design (not yet run)
+      of insertion delay at SS, and the tree's taps lay in the          ICGx4 or larger, taps in the lane logic, budget of 200,     design (run R6: 471.7 ps, open)
       Gram pairs.                                                       40, 60 and 80 ps (specification 8).
 DR-9  With 35% external delay at each side, each internal      serious  West and east delays of 65% of the period in the           sign-off slack on ld_in_* and ld_out_*; own
       half of the abutted path may use 65%, or 1,182 ps                 constraints, skid register at the band center               script summing both halves of the abutted path
-      against 909 ps.                                                   (specification 9).                                          (not yet run)
+      against 909 ps.                                                   (specification 9).                                          (run R6: 343 ps of slack)
 DR-10 Nine multipliers a lane at 8 lanes may exceed 80,000     serious  Cells are counted by unit at the first synthesis and       run record of the first synthesis; bench
       placed cells, while the locked throughput limit fails             LANES is set nearest 80,000 placed cells; the throughput    ``workload`` against the goal
       at 4 lanes.                                                       goal follows LANES (specification 6).
