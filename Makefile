@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include tools/tools.mk
+include tools/simulate.mk
 
 DESIGN    := hornpipe_mus
 BUILD     ?= build/$(DESIGN)
@@ -12,7 +13,8 @@ export BUILD RTL_FILES
 .PHONY: all synth floorplan scan gplace stitch place cts groute route eco final images early eqcheck \
         check_floorplan check_floorplan_fails check_routed check_routed_fails vt_share vt_share_fails \
         model_check bench ci signoff check_clock_latency check_clock_latency_fails \
-        check_abutted_path check_abutted_path_fails tool_versions clean FORCE
+        check_abutted_path check_abutted_path_fails scan_shift scan_shift_fails reset_xcheck \
+        reset_xcheck_fails tool_versions clean FORCE
 .DELETE_ON_ERROR:
 SHELL := /bin/bash
 
@@ -214,6 +216,42 @@ check_abutted_path_fails: $(BUILD)/final.odb
 	   && grep -q '^FAIL abutted/ready ' $(BUILD)/check_abutted_period.log \
 	   && grep -q '^ABUTTED PATH CHECK FAIL' $(BUILD)/check_abutted_period.log
 
+# ---- Scan shift --------------------------------------------------------------
+# Every chain of the final netlist shifts a pattern in shift mode; the check
+# must also fail on a copy with two flops' scan inputs exchanged.
+scan_shift: $(BUILD)/final.odb
+	python3 scripts/scan_shift_setup.py $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan_shift > $(BUILD)/scan_shift_setup.log
+	@$(call SCAN_SHIFT,$(BUILD)/scan_shift) > $(BUILD)/scan_shift.log 2>&1; \
+	 status=$$?; grep -E '^chain |SCAN SHIFT|ERROR' $(BUILD)/scan_shift.log; \
+	 test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(BUILD)/scan_shift.log
+
+# Only the two broken chains may miss, and the run must end with its verdict.
+scan_shift_fails: $(BUILD)/final.odb
+	python3 scripts/scan_shift_setup.py --swap 2:500,6:1500 $(BUILD)/final.v $(BUILD)/scan_chains.txt $(BUILD)/scan_shift_broken > $(BUILD)/scan_shift_broken_setup.log
+	@$(call SCAN_SHIFT,$(BUILD)/scan_shift_broken) > $(BUILD)/scan_shift_broken.log 2>&1; \
+	 status=$$?; grep -E '^chain |SCAN SHIFT' $(BUILD)/scan_shift_broken.log; \
+	 test $$status -eq 1 && grep -q 'SCAN SHIFT FAIL' $(BUILD)/scan_shift_broken.log \
+	 && test $$(grep -c '^chain [013457]: .* 4096 of 4096 bits back' $(BUILD)/scan_shift_broken.log) -eq 6 \
+	 && ! grep -q '^chain [26]: .* 4096 of 4096 bits back' $(BUILD)/scan_shift_broken.log
+
+# ---- Reset -------------------------------------------------------------------
+# The RTL from an unknown start: rst_n alone, hresetn alone, then both; the
+# check must also fail on a copy in which res_last has lost its reset.
+reset_xcheck:
+	@mkdir -p $(BUILD)
+	@$(call RESET_XCHECK,$(RTL_FILES)) > $(BUILD)/reset_xcheck.log 2>&1; \
+	 status=$$?; grep -E '^before|: every|unknown after|not idle|RESET XCHECK' $(BUILD)/reset_xcheck.log; \
+	 test $$status -eq 0 && grep -q '^RESET XCHECK PASS' $(BUILD)/reset_xcheck.log
+
+reset_xcheck_fails:
+	@rm -rf $(BUILD)/reset_fault && mkdir -p $(BUILD)/reset_fault && cp $(RTL_FILES) $(BUILD)/reset_fault/
+	@perl -0pi -e 's/(if \(rst_q\) begin\n\s*res_valid <= 1.b0;\n)\s*res_last  <= 1.b0;\n/$$1/ or die "reset of res_last not found\n"' \
+	  $(BUILD)/reset_fault/result_streamer.v
+	@$(call RESET_XCHECK,$(addprefix $(BUILD)/reset_fault/,$(notdir $(RTL_FILES)))) > $(BUILD)/reset_fault.log 2>&1; \
+	 status=$$?; grep -E 'unknown after|not idle|RESET XCHECK' $(BUILD)/reset_fault.log; \
+	 test $$status -eq 1 && grep -q 'rst_n alone: unknown after reset .*: res_last$$' $(BUILD)/reset_fault.log \
+	 && grep -q 'RESET XCHECK FAIL' $(BUILD)/reset_fault.log
+
 # ---- Threshold share ---------------------------------------------------------
 vt_share: $(BUILD)/final.odb
 	python3 scripts/check_vt_share.py $(BUILD)/final.def
@@ -234,12 +272,13 @@ bench:
 # final netlist with the RTL.
 ci: model_check bench $(BUILD)/final.gds check_routed check_routed_fails check_floorplan \
     check_floorplan_fails vt_share vt_share_fails check_abutted_path check_abutted_path_fails \
-    check_clock_latency_fails early eqcheck
+    check_clock_latency_fails scan_shift scan_shift_fails reset_xcheck reset_xcheck_fails early eqcheck
 
 # ---- Sign-off ----------------------------------------------------------------
 # The whole sign-off, then the project's own checks; every one runs, and the
 # target fails if any of them fails.
-OWN_CHECKS = check_routed check_floorplan vt_share check_clock_latency check_abutted_path
+OWN_CHECKS = check_routed check_floorplan vt_share check_clock_latency check_abutted_path scan_shift \
+             reset_xcheck
 
 signoff: final
 	status=0; signoff run signoff/$(DESIGN).toml || status=1; \
