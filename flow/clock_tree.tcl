@@ -5,6 +5,20 @@
 source flow/common.tcl
 open_checkpoint place
 
+# ---- Stream clock gates ------------------------------------------------------
+# The east ready enables the gates of the skid register's main register, with
+# about a third of the period inside the macro. The larger gates that sizing
+# picks need 110 ps of enable setup at SS, so these gates are held at the
+# smallest LVT gate allowed (under 55 ps).
+set stream_gates {}
+foreach cell [get_fanout -from [get_ports $stream_ready_port] -flat -only_cells] {
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    replace_cell $cell $stream_gate_cell
+    set_dont_touch $cell
+    lappend stream_gates [get_full_name $cell]
+  }
+}
+
 # ---- Clock trees -------------------------------------------------------------
 # The SRAM clock pins stay on the tree while it is built. The builder balances
 # each SRAM's gated branch against the registers, which put the SRAM pins
@@ -13,10 +27,35 @@ open_checkpoint place
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 
+# The builder puts a root buffer behind each stream gate. It is moved ahead of
+# the gate, so that the gate's clock comes later by the buffer's delay, which
+# the enable from the east pin needs, while its registers keep their latency.
+set block [ord::get_db_block]
+set moved 0
+foreach name $stream_gates {
+  set gated [[[$block findInst $name] findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} {
+    continue
+  }
+  set buffer [lindex $loads 0]
+  set master [[$buffer getMaster] getName]
+  remove_buffers [list [$buffer getName]]
+  unset_dont_touch [get_cells $name]
+  insert_buffer -buffer_cell $master -load_pins [get_pins $name/CLK] -buffer_name stream_gate_clock -net_name stream_gate_clock
+  set_dont_touch [get_cells $name]
+  incr moved
+}
+puts "clock_tree: root buffers of $moved stream gates moved ahead of them"
+
 # ---- Gate levels -------------------------------------------------------------
 # Clock gates between each register or SRAM clock pin and its clock port,
 # through the buffers of the tree. More than max_gate_levels fails the stage.
-set block [ord::get_db_block]
 
 proc gate_levels {net} {
   global levels

@@ -32,11 +32,57 @@ proc net_pins {} {
 
 set pins_before [net_pins]
 
+# ---- Surplus hold buffers ----------------------------------------------------
+# Hold buffers put in before routing were sized against clock arrivals that
+# have moved since, and some now sit on paths that miss setup, or nearly do,
+# with hold to spare. Each one whose delay the hold slack at its output still
+# covers, with the hold margin, is taken out. Timing is updated after each
+# removal, so buffers in series are judged one at a time.
+proc hold_buffers_on {path_end} {
+  set found {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [get_property $pin direction] eq "output" && [string match hold* [get_full_name $cell]]} {
+      lappend found [get_full_name $cell]
+    }
+  }
+  return $found
+}
+
+# Paths within this setup slack (ps) are searched.
+set hold_trim_window 20
+
+proc remove_surplus_hold_buffers {} {
+  global hold_margin hold_trim_window
+  set removed 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -slack_max $hold_trim_window] {
+    foreach name [hold_buffers_on $path_end] {
+      set cell [get_cells -quiet $name]
+      if {$cell eq ""} {
+        continue
+      }
+      set input  [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+      set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+      set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
+                           [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+      if {[get_property $output slack_min] - $delay >= $hold_margin} {
+        remove_buffers [list $name]
+        incr removed
+      }
+    }
+  }
+  puts "eco: $removed surplus hold buffers removed"
+}
+
+remove_surplus_hold_buffers
+
 # ---- Repair ------------------------------------------------------------------
 set_global_routing_layer_adjustment $signal_layers $groute_adjustment
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
+remove_surplus_hold_buffers
 detailed_placement -max_displacement $detail_max_displacement
 check_placement -verbose
 

@@ -135,6 +135,8 @@ set clock_max_slew       60
 set max_gate_levels      2
 set sram_clock_port      clk
 set sram_clock_pins      {clk rclk wclk}
+set stream_ready_port    ld_out_ready
+set stream_gate_cell     ICGx4_ASAP7_75t_L
 
 # ---- Global route ------------------------------------------------------------
 set groute_adjustment    0.25
