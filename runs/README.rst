@@ -24,4 +24,8 @@ R6   5a460b0    4       placement    2.5      0         -8.3   n/a      n/a     
 R6   5a460b0    4       clock tree   -70.9    -6,003    0.8    n/a      n/a       30,596       first_routing.rst
 R6   5a460b0    4       global route -69.8    -3,443    5.4    792      n/a       30,892       first_routing.rst
 R6   5a460b0    4       final        -55.7    -1,951    5.2    n/a      0         31,059       first_routing.rst
+R7   e713758    4       clock tree   -28.4    -473      2.8    n/a      n/a       30,410       stream_gates.rst
+R7   e713758    4       global route 1.7      0         10.2   652      n/a       30,771       stream_gates.rst
+R7   e713758    4       final        7.6      0         9.0    n/a      0         30,918       stream_gates.rst
+S1   17df8ad    4       sign-off     -55.7    n/a       3.0    n/a      0         30,882       whole_signoff_1.rst
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================
