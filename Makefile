@@ -14,7 +14,7 @@ export BUILD RTL_FILES
         check_floorplan check_floorplan_fails check_routed check_routed_fails vt_share vt_share_fails \
         model_check bench ci signoff check_clock_latency check_clock_latency_fails \
         check_abutted_path check_abutted_path_fails scan_shift scan_shift_fails reset_xcheck \
-        reset_xcheck_fails tool_versions clean FORCE
+        reset_xcheck_fails idle_power idle_power_fails tool_versions clean FORCE
 .DELETE_ON_ERROR:
 SHELL := /bin/bash
 
@@ -252,6 +252,36 @@ reset_xcheck_fails:
 	 test $$status -eq 1 && grep -q 'rst_n alone: unknown after reset .*: res_last$$' $(BUILD)/reset_fault.log \
 	 && grep -q 'RESET XCHECK FAIL' $(BUILD)/reset_fault.log
 
+# ---- Idle power --------------------------------------------------------------
+# Standard-cell power at TT in the idle run's window over that in the
+# workload's steady state, against the specification's 15%; the check must
+# also fail, on the ratio alone, when the workload's window stands in for the
+# idle one.
+include tools/power.mk
+
+POWER_DIR := $(BUILD)/power
+LANES     := $(shell awk '$$1 == "set" && $$2 == "lanes" {print $$3}' flow/settings.tcl)
+
+$(POWER_DIR)/netlist/netlist.v: $(BUILD)/final.odb scripts/scan_shift_setup.py
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/scan_shift_setup.py $(BUILD)/final.v $(BUILD)/scan_chains.txt $(@D) > $(POWER_DIR)/netlist_setup.log
+
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/netlist/netlist.v tb/power/activity_dump.sv
+	@$(call POWER_ACTIVITY,$(POWER_DIR)/netlist,+test=$* +lanes=$(LANES),$@) > $(POWER_DIR)/$*.log 2>&1; \
+	 status=$$?; grep -E '^(FIGURE|WINDOW|BENCH)' $(POWER_DIR)/$*.log; \
+	 test $$status -eq 0 && grep -q '^BENCH PASS' $(POWER_DIR)/$*.log
+
+idle_power: $(POWER_DIR)/workload.vcd $(POWER_DIR)/idle.vcd
+	$(LAYOUT) scripts/check_idle_power.tcl | grep -E '^(PASS|FAIL|IDLE|  )'; test $${PIPESTATUS[0]} -eq 0
+
+idle_power_fails: $(POWER_DIR)/workload.vcd
+	@POWER_IDLE_RUN=$(POWER_DIR)/workload POWER_IDLE_WINDOW='steady_start_ns steady_end_ns' POWER_REPORTS=$(POWER_DIR)/swapped \
+	 $(LAYOUT) scripts/check_idle_power.tcl > $(POWER_DIR)/check_idle_swapped.log 2>&1; \
+	 status=$$?; grep -E '^(FAIL|IDLE) ' $(POWER_DIR)/check_idle_swapped.log; \
+	 test $$status -eq 1 && test $$(grep -c '^FAIL ' $(POWER_DIR)/check_idle_swapped.log) -eq 1 \
+	   && grep -q '^FAIL power/ratio .* is 100\.0%' $(POWER_DIR)/check_idle_swapped.log \
+	   && grep -q '^IDLE POWER CHECK FAIL' $(POWER_DIR)/check_idle_swapped.log
+
 # ---- Threshold share ---------------------------------------------------------
 vt_share: $(BUILD)/final.odb
 	python3 scripts/check_vt_share.py $(BUILD)/final.def
@@ -272,13 +302,14 @@ bench:
 # final netlist with the RTL.
 ci: model_check bench $(BUILD)/final.gds check_routed check_routed_fails check_floorplan \
     check_floorplan_fails vt_share vt_share_fails check_abutted_path check_abutted_path_fails \
-    check_clock_latency_fails scan_shift scan_shift_fails reset_xcheck reset_xcheck_fails early eqcheck
+    check_clock_latency_fails scan_shift scan_shift_fails reset_xcheck reset_xcheck_fails idle_power idle_power_fails \
+    early eqcheck
 
 # ---- Sign-off ----------------------------------------------------------------
 # The whole sign-off, then the project's own checks; every one runs, and the
 # target fails if any of them fails.
 OWN_CHECKS = check_routed check_floorplan vt_share check_clock_latency check_abutted_path scan_shift \
-             reset_xcheck
+             reset_xcheck idle_power
 
 signoff: final
 	status=0; signoff run signoff/$(DESIGN).toml || status=1; \

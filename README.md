@@ -39,7 +39,7 @@ runs/.
 | Abutted stream path | fits one period | R6: 343 ps of slack with both halves summed (scripts/check_abutted_path.tcl) | closed |
 | Router DRC, DRC, LVS | none | R7: 0 router violations; S1: drc and lvs pass | closed |
 | Static IR drop | at most 2.5% per rail | S1: 6.54% VSS, 5.82% VDD | open |
-| Idle power | at most 15% of full load | not measured | open |
+| Idle power | at most 15% of full load | 10.0%: 3.82 mW idle over 38.02 mW in the workload's steady state, standard cells at TT, R7 layout (scripts/check_idle_power.tcl) | closed |
 | Scan | 8 chains, full scan | 8 chains stitched; 4,096 bits through every chain in the scan shift simulation | closed |
 | Reset | no control output unknown after reset | four-state reset check passes for each reset alone and both | closed |
 | Coverage | 90% of lines and branches | S1: 100% of lines, 99.8% of branches | closed |
@@ -55,15 +55,15 @@ of all five units at full size, the top-level testbench with eleven runs
 (tb/), constraints for both modes, the flow through synthesis, floorplan,
 scan, placement, clock tree, routing, an ECO round and GDS with a check at
 each stage, and the project's own checks (floorplan, routed layout,
-threshold share, clock latency, abutted path, scan shift, reset), each seen
-to fail on a bad input.
+threshold share, clock latency, abutted path, scan shift, reset, idle
+power), each seen to fail on a bad input.
 
 Open, each with its row in signoff/pending: static IR drop; clock slew at
 the lane registers; clock insertion delay (the planned trunk and H-tree are
 not built yet, the tree is the tool's own); the record file of the
 sign-off's figures; the locked throughput goal, which is the 8-lane figure;
 five mutants that no port-level test can see. Not yet done: a whole
-sign-off run on the R7 layout, idle power, RTL freeze, the hand-off views
+sign-off run on the R7 layout, RTL freeze, the hand-off views
 (LEF, Liberty with their insertion delays, netlist, SPEF, SDC) and the
 integration notes.
 
