@@ -9,7 +9,9 @@ Run table
 Every run that decided something is listed in the table below, failed ones
 too. Slacks are at the SS corner in ps, with ideal clocks before the clock
 tree and propagated after it. Area is the placed standard-cell and macro
-area. Overflow counts global-route edges over the routing reserve. A record of each run
+area. Overflow counts global-route edges over the routing reserve. A commit
+followed by + marks a trial on that commit with flow changes that have not
+landed. A record of each run
 is kept beside this file.
 
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================
@@ -28,4 +30,6 @@ R7   e713758    4       clock tree   -28.4    -473      2.8    n/a      n/a     
 R7   e713758    4       global route 1.7      0         10.2   652      n/a       30,771       stream_gates.rst
 R7   e713758    4       final        7.6      0         9.0    n/a      0         30,918       stream_gates.rst
 S1   17df8ad    4       sign-off     -55.7    n/a       3.0    n/a      0         30,882       whole_signoff_1.rst
+R8   17df8ad+   4       final        -34.0    -380.0    10.8   594      6         n/a          clock_slew_trial.rst
+R9   17df8ad+   4       final        -1.6     -1.6      13.1   616      0         n/a          clock_slew_trial.rst
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================
