@@ -58,8 +58,9 @@ each stage, and the project's own checks (floorplan, routed layout,
 threshold share, clock latency, abutted path, scan shift, reset, idle
 power), each seen to fail on a bad input.
 
-Open, each with its row in signoff/pending: static IR drop; clock slew at
-the lane registers; clock insertion delay (the planned trunk and H-tree are
+Open, each with its row in signoff/pending: static IR drop and clock slew
+at the lane registers, for which trials R8 and R9 found the causes and
+fixes that have not landed yet (runs/clock_slew_trial.rst); clock insertion delay (the planned trunk and H-tree are
 not built yet, the tree is the tool's own); the record file of the
 sign-off's figures; the locked throughput goal, which is the 8-lane figure;
 five mutants that no port-level test can see. Not yet done: a whole
