@@ -294,7 +294,7 @@ model_check:
 	python3 -m unittest discover model
 
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 # ---- Continuous integration --------------------------------------------------
 # The model, the bench with its mutants, the flow through routing and its

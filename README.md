@@ -9,7 +9,8 @@ per component carrier, passing the Gram stream from west to east.
 
 <img src="doc/placement.png" width="320" alt="Placement of the macro: eight Gram macros at the north and south edges, four lane tiles between them, and the stream band across the middle">
 
-The block is **not signed off**. It is built at full size through routing
+The RTL is frozen at commit 5a460b0 (runs/rtl_freeze.rst), with a die of
+194.832 x 244.080 um. The block is **not signed off**. It is built at full size through routing
 and GDS, its bench passes, and routed setup and hold are met, but the first
 whole sign-off run failed on static IR drop, clock slew and the missing
 record file, and clock insertion delay is over its limit.
@@ -64,7 +65,7 @@ fixes that have not landed yet (runs/clock_slew_trial.rst); clock insertion dela
 not built yet, the tree is the tool's own); the record file of the
 sign-off's figures; the locked throughput goal, which is the 8-lane figure;
 five mutants that no port-level test can see. Not yet done: a whole
-sign-off run on the R7 layout, RTL freeze, the hand-off views
+sign-off run on the R7 layout, the hand-off views
 (LEF, Liberty with their insertion delays, netlist, SPEF, SDC) and the
 integration notes.
 
@@ -74,9 +75,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-check, the bench on the RTL with its mutants, the
-flow at full size through routing and GDS, the project's own checks on the
-layout and the netlists (each also shown to fail on a bad input), the early
+It runs the model's self-check, the bench on the RTL with its coverage and
+mutants, the flow at full size through routing and GDS, the project's own
+checks on the layout and the netlists (each also shown to fail on a bad input), the early
 sign-off on the placed layout and the equivalence check of the final
 netlist. It takes about 15 minutes. `make final` builds the layout alone,
 and `make signoff` runs the whole sign-off and then the own checks (about
