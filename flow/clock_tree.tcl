@@ -19,6 +19,20 @@ foreach cell [get_fanout -from [get_ports $stream_ready_port] -flat -only_cells]
   }
 }
 
+# ---- Lane regions ------------------------------------------------------------
+# The lane regions are removed once the cells are placed. The tree builder and
+# the legalizer keep every cell outside a group out of its region, so the
+# leaf buffers of the lane registers stood in a line along the band edges,
+# 60 to 90 um from their registers, with slews over 100 ps at the registers.
+# Placed cells keep their sites, since detailed placement is incremental.
+set lane_block [ord::get_db_block]
+foreach group [$lane_block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$lane_block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # ---- Clock trees -------------------------------------------------------------
 # The SRAM clock pins stay on the tree while it is built. The builder balances
 # each SRAM's gated branch against the registers, which put the SRAM pins

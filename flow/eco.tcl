@@ -56,20 +56,24 @@ set hold_trim_window 20
 proc remove_surplus_hold_buffers {} {
   global hold_margin hold_trim_window
   set removed 0
+  # The names are gathered before any removal, since a removal deletes pins
+  # that the other paths still hold.
+  set names {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -slack_max $hold_trim_window] {
-    foreach name [hold_buffers_on $path_end] {
-      set cell [get_cells -quiet $name]
-      if {$cell eq ""} {
-        continue
-      }
-      set input  [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
-      set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
-      set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
-                           [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
-      if {[get_property $output slack_min] - $delay >= $hold_margin} {
-        remove_buffers [list $name]
-        incr removed
-      }
+    lappend names {*}[hold_buffers_on $path_end]
+  }
+  foreach name [lsort -unique $names] {
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} {
+      continue
+    }
+    set input  [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+    set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+    set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
+                         [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    if {[get_property $output slack_min] - $delay >= $hold_margin} {
+      remove_buffers [list $name]
+      incr removed
     }
   }
   puts "eco: $removed surplus hold buffers removed"

@@ -96,11 +96,15 @@ set bank_instances       {g_bank[BANK].}
 set lane_region_reach    5.4
 
 # Power grid: M1/M2 rails, M8/M9 straps, stacked vias from the M2 rails to
-# every M9 strap. The M9 pitch sets the length of rail between feeds.
+# every M9 strap. The M9 pitch sets the length of rail between feeds. The M9
+# offset keeps every strap clear of the rail ends at the macro halos: where a
+# strap covers the end of a rail, the rail's stack is centred on the part of
+# the rail under it, and its V8 cuts stand too close to the M8 strap's own.
 set rail_width           0.018
 set strap_width          1.6
 set strap_spacing        1.0
-set m9_strap_pitch       21.6
+set m9_strap_pitch       10.8
+set m9_strap_offset      8.64
 set m8_strap_width       0.24
 set m8_strap_pitch       10.8
 set m8_rail_offset       20
