@@ -32,4 +32,8 @@ R7   e713758    4       final        7.6      0         9.0    n/a      0       
 S1   17df8ad    4       sign-off     -55.7    n/a       3.0    n/a      0         30,882       whole_signoff_1.rst
 R8   17df8ad+   4       final        -34.0    -380.0    10.8   594      6         n/a          clock_slew_trial.rst
 R9   17df8ad+   4       final        -1.6     -1.6      13.1   616      0         n/a          clock_slew_trial.rst
+R10  5e3a1d0    4       placement    -1.4     -2.8      -8.7   n/a      n/a       29,027       merged_tree_grid.rst
+R10  5e3a1d0    4       clock tree   -27.4    -109      10.0   n/a      n/a       29,995       merged_tree_grid.rst
+R10  5e3a1d0    4       global route -29.7    -134      10.1   699      n/a       30,274       merged_tree_grid.rst
+R10  5e3a1d0    4       final        -9.5     -17.1     9.6    n/a      0         30,445       merged_tree_grid.rst
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================

@@ -9,8 +9,8 @@ Clock slew and IR drop trials
 Runs R8 and R9 tried two flow changes against the clock-slew and IR-drop
 misses of the first whole sign-off (runs/whole_signoff_1.rst), on the flow
 inputs of commit 17df8ad (the R6 layout, before the stream-gate changes of
-R7). The changes have not landed: merging them with the R7 clock tree stage
-and measuring the result by sign-off was left for the next round.
+R7). Both changes landed later, joined with those of R7, in commit 5e3a1d0
+(run R10, runs/merged_tree_grid.rst).
 
 1 Causes
 ========

@@ -7,67 +7,67 @@ users with their factor rows. It is hardened as one flat ASAP7 macro at
 1.1 GHz with 18 SRAM macros, and four instances stand abutted in a row, one
 per component carrier, passing the Gram stream from west to east.
 
-<img src="doc/placement.png" width="320" alt="Placement of the macro: eight Gram macros at the north and south edges, four lane tiles between them, and the stream band across the middle">
+<img src="doc/placement.png" width="320" alt="Placement of the macro (run R10): eight Gram macros at the north and south edges, four lane tiles between them, and the stream band across the middle">
 
 The RTL is frozen at commit 5a460b0 (runs/rtl_freeze.rst), with a die of
-194.832 x 244.080 um. The block is **not signed off**. It is built at full size through routing
-and GDS, its bench passes, and routed setup and hold are met, but the first
-whole sign-off run failed on static IR drop, clock slew and the missing
-record file, and clock insertion delay is over its limit.
+194.832 x 244.080 um. The block is **not signed off**. It is built at full
+size through routing and GDS and its bench passes, but on the latest layout
+(run R10) setup misses by 7.3 ps on two stream endpoints, 40 clock pins are
+over the slew limit, static IR drop is just over 2.5%, and the clock reaches
+30 registers later than 380 ps.
 
 ## Targets and measured results
 
-Layout figures come from run R7 (the flow inputs of commit e713758,
-LANES = 4) by the flow's own timer, and sign-off figures from the first
-whole sign-off run S1 on the layout of run R6 (commit 17df8ad), as each row
-says. Slacks are at the SS corner (0.63 V, 100 C) for setup and at FF for
-hold, with 5% OCV and the specification's uncertainty. The records are in
-runs/.
+Figures come from run R10 (the flow inputs of commit 5e3a1d0, LANES = 4),
+by the flow's own timer and by `signoff run --only slack,clocks,ir` on its
+layout, and from the first whole sign-off run S1 (on the earlier R6
+layout) where a row says so. Slacks are at the SS corner (0.63 V, 100 C)
+for setup and at FF for hold, with 5% OCV and the specification's
+uncertainty. The records are in runs/.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock | 1.1 GHz (909 ps) | R7: routed WNS +7.6 ps, TNS 0; sign-off timing group on R7: +13.2 ps (S1 on R6: -55.7 ps) | met in R7, whole run not repeated |
-| Hold | no negative slack | R7: +9.0 ps by the flow, +4.4 ps at FF by the sign-off timing group | met in R7 |
-| Placed cells | about 80,000 | 82,477 synthesized, 108,815 placed after scan, tree and repair (R7) | measured |
+| Core clock | 1.1 GHz (909 ps) | R10: sign-off setup -7.3 ps on 2 of 43,612 endpoints (flow: -9.5 ps, TNS -17.1 ps); placement WNS -1.4 ps | open |
+| Hold | no negative slack | R10: +12.6 ps at FF (sign-off) | met |
+| Placed cells | about 80,000 | 82,495 synthesized, 101,279 placed after scan, tree and repair (R10) | measured |
 | LANES | 4 to 8 | 4 (runs/trial_synthesis.rst) | closed |
 | Throughput | 1,500 cycles a job (locked, 8 lanes); about 2,600 at 4 lanes | 2,150 cycles (bench workload) | pending: the locked goal is the 8-lane figure |
 | Step turnaround | at most 20 cycles | 17 cycles (bench turnaround) | closed |
-| Utilization at start | 62% | 62% of a 190.5 x 239.8 um core (68% routed) | closed |
+| Utilization at start | 62% | 62% of a 190.5 x 239.8 um core | closed |
 | Outline | height 1.25 times the width | die 194.8 x 244.1 um (1.253) | closed |
 | SLVT share | at most 25% of cells | 0% (scripts/check_vt_share.py) | closed |
-| Clock insertion delay | at most 380 ps | R6: 471.7 ps worst, mean 384.9 ps (scripts/check_clock_latency.tcl); R7: up to 406 ps (flow clock report) | open |
-| Clock slew | at most 60 ps at TT (sign-off) | S1: 134.7 ps, 2,268 pins over; R7: 140 ps | open |
+| Clock insertion delay | at most 380 ps | R10: 348 to 392 ps, 30 of 19,757 clk sinks over (scripts/check_clock_latency.tcl) | open |
+| Clock slew | at most 60 ps at TT (sign-off) | R10: 103.6 ps, 40 of 20,200 pins over (S1: 2,268 over) | open |
 | Abutted stream path | fits one period | R6: 343 ps of slack with both halves summed (scripts/check_abutted_path.tcl) | closed |
-| Router DRC, DRC, LVS | none | R7: 0 router violations; S1: drc and lvs pass | closed |
-| Static IR drop | at most 2.5% per rail | S1: 6.54% VSS, 5.82% VDD | open |
+| Router DRC, DRC, LVS | none | R10: 0 router violations; S1: drc and lvs pass | closed |
+| Static IR drop | at most 2.5% per rail | R10: 2.70% VDD, 2.51% VSS (S1: 5.82%, 6.54%) | open |
 | Idle power | at most 15% of full load | 10.0%: 3.82 mW idle over 38.02 mW in the workload's steady state, standard cells at TT, R7 layout (scripts/check_idle_power.tcl) | closed |
 | Scan | 8 chains, full scan | 8 chains stitched; 4,096 bits through every chain in the scan shift simulation | closed |
 | Reset | no control output unknown after reset | four-state reset check passes for each reset alone and both | closed |
-| Coverage | 90% of lines and branches | S1: 100% of lines, 99.8% of branches | closed |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | closed |
 | Mutants | 26 of 30 and 14 of 20 | 25 of 30, 19 of 20 | pending: survivors listed |
 | Equivalence | final netlist equal to the RTL | proved (make eqcheck; S1 equiv and rtl pass) | closed |
 | Hand-off views | GDS, LEF, Liberty at SS, TT, FF | GDS only | open |
 
 ## Status
 
-Closed: the specification, interface and review table (doc/), the
-bit-exact reference model and its 34 cases (model/, tests/cases/), the RTL
-of all five units at full size, the top-level testbench with eleven runs
-(tb/), constraints for both modes, the flow through synthesis, floorplan,
-scan, placement, clock tree, routing, an ECO round and GDS with a check at
-each stage, and the project's own checks (floorplan, routed layout,
-threshold share, clock latency, abutted path, scan shift, reset, idle
-power), each seen to fail on a bad input.
+Closed: the specification, interface, review table and integration notes
+(doc/), the bit-exact reference model and its 34 cases (model/,
+tests/cases/), the RTL of all five units at full size and its freeze, the
+top-level testbench with eleven runs (tb/), constraints for both modes, the
+flow through synthesis, floorplan, scan, placement, clock tree, routing, an
+ECO round and GDS with a check at each stage, and the project's own checks
+(floorplan, routed layout, threshold share, clock latency, abutted path,
+scan shift, reset, idle power), each seen to fail on a bad input.
 
-Open, each with its row in signoff/pending: static IR drop and clock slew
-at the lane registers, for which trials R8 and R9 found the causes and
-fixes that have not landed yet (runs/clock_slew_trial.rst); clock insertion delay (the planned trunk and H-tree are
-not built yet, the tree is the tool's own); the record file of the
-sign-off's figures; the locked throughput goal, which is the 8-lane figure;
-five mutants that no port-level test can see. Not yet done: a whole
-sign-off run on the R7 layout, the hand-off views
-(LEF, Liberty with their insertion delays, netlist, SPEF, SDC) and the
-integration notes.
+Open, each with its row in signoff/pending: setup on two stream endpoints
+from ld_out_ready; clock slew and insertion delay behind the stream gates
+(the planned trunk and H-tree are not built yet, the tree is the tool's
+own); static IR drop at the vector RAMs; the record file of the sign-off's
+figures; the locked throughput goal, which is the 8-lane figure; five
+mutants that no port-level test can see. Not yet done: a whole sign-off run
+on the R10 layout, and the hand-off views (LEF, Liberty with their
+insertion delays, netlist, SPEF, SDC).
 
 ## Building and testing
 
@@ -79,7 +79,7 @@ It runs the model's self-check, the bench on the RTL with its coverage and
 mutants, the flow at full size through routing and GDS, the project's own
 checks on the layout and the netlists (each also shown to fail on a bad input), the early
 sign-off on the placed layout and the equivalence check of the final
-netlist. It takes about 15 minutes. `make final` builds the layout alone,
+netlist. It takes about 18 minutes. `make final` builds the layout alone,
 and `make signoff` runs the whole sign-off and then the own checks (about
 an hour).
 
