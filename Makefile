@@ -10,7 +10,7 @@ BUILD     ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 export BUILD RTL_FILES
 
-.PHONY: all synth floorplan scan gplace stitch place cts groute route eco final images early eqcheck \
+.PHONY: all synth floorplan scan gplace stitch place cts groute route eco final images early equivalence \
         check_floorplan check_floorplan_fails check_routed check_routed_fails vt_share vt_share_fails \
         model_check bench ci signoff check_clock_latency check_clock_latency_fails \
         check_abutted_path check_abutted_path_fails scan_shift scan_shift_fails reset_xcheck \
@@ -146,7 +146,7 @@ doc/layout.png: $(BUILD)/final.odb scripts/layout_image.tcl
 
 # ---- Equivalence -------------------------------------------------------------
 # The final netlist, scan chains stitched, against the RTL.
-eqcheck: $(BUILD)/final.odb
+equivalence: $(BUILD)/final.odb
 	$(EQUIVALENCE) $(BUILD)/final.v
 
 # ---- Early sign-off ----------------------------------------------------------
@@ -303,7 +303,7 @@ bench:
 ci: model_check bench $(BUILD)/final.gds check_routed check_routed_fails check_floorplan \
     check_floorplan_fails vt_share vt_share_fails check_abutted_path check_abutted_path_fails \
     check_clock_latency_fails scan_shift scan_shift_fails reset_xcheck reset_xcheck_fails idle_power idle_power_fails \
-    early eqcheck
+    early equivalence
 
 # ---- Sign-off ----------------------------------------------------------------
 # The whole sign-off, then the project's own checks; every one runs, and the

@@ -666,7 +666,7 @@ module hornpipe_mus_tb;
   endtask
 
   // ==========================================================================
-  // Run helpers
+  // Run support tasks
   // ==========================================================================
 
   task automatic wait_packets(input int count, input int timeout_cycles = 200000);

@@ -46,7 +46,7 @@ uncertainty. The records are in runs/.
 | Reset | no control output unknown after reset | four-state reset check passes for each reset alone and both | closed |
 | Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | closed |
 | Mutants | 26 of 30 and 14 of 20 | 25 of 30, 19 of 20 | pending: survivors listed |
-| Equivalence | final netlist equal to the RTL | proved (make eqcheck; S1 equiv and rtl pass) | closed |
+| Equivalence | final netlist equal to the RTL | proved (make equivalence; S1 equiv and rtl pass) | closed |
 | Hand-off views | GDS, LEF, Liberty at SS, TT, FF | GDS only | open |
 
 ## Status
