@@ -10,31 +10,14 @@
 # constraints' clk period by default). Hold is not checked here.
 
 source flow/common.tcl
+source scripts/check_common.tcl
 
 set stage       [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
 set setup_uncertainty 30.0
 set worst_count 10
 set path_count  100
-set failures    0
 
-proc verdict {item passed text} {
-  global failures
-  if {$passed} {
-    puts "PASS $item $text"
-  } else {
-    puts "FAIL $item $text"
-    incr failures
-  }
-}
-
-open_checkpoint $stage
-if {[file exists $build/$stage.spef]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/$stage.spef
-  }
-} else {
-  verdict parasitics 0 "no parasitics in $build/$stage.spef"
-}
+open_routed_checkpoint $stage
 verdict clocks/propagated $::clock_tree_built "checkpoint $stage"
 
 set period [expr {[info exists ::env(CHECK_PERIOD)] ? $::env(CHECK_PERIOD) : [get_property [get_clocks clk] period]}]
@@ -154,8 +137,4 @@ foreach kind {stream ready} {
     $slack $out_name $in_name $negative [llength $group]]
 }
 
-if {$failures > 0} {
-  puts "ABUTTED PATH CHECK FAIL ($failures items)"
-  exit 1
-}
-puts "ABUTTED PATH CHECK PASS"
+finish_check "ABUTTED PATH CHECK"

@@ -11,32 +11,15 @@
 # so it includes that cell's delay into the port.
 
 source flow/common.tcl
+source scripts/check_common.tcl
 
 set stage         [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
 set latency_limit [expr {[info exists ::env(CHECK_LATENCY_LIMIT)] ? $::env(CHECK_LATENCY_LIMIT) : 380.0}]
 set checked_clocks {clk hclk}
 set worst_count    10
-set failures       0
 
-proc verdict {item passed text} {
-  global failures
-  if {$passed} {
-    puts "PASS $item $text"
-  } else {
-    puts "FAIL $item $text"
-    incr failures
-  }
-}
-
-open_checkpoint $stage
+open_routed_checkpoint $stage
 set block [ord::get_db_block]
-if {[file exists $build/$stage.spef]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/$stage.spef
-  }
-} else {
-  verdict parasitics 0 "no parasitics in $build/$stage.spef"
-}
 verdict clocks/propagated $::clock_tree_built "checkpoint $stage"
 
 # ---- Clock paths -------------------------------------------------------------
@@ -164,8 +147,4 @@ foreach sink [lrange [lsort -real -decreasing -index 0 $sinks] 0 [expr {$worst_c
   puts [format "  %-6s %8.1f %-9s %6d  %s" $clock $arrival $kind $levels $full_name]
 }
 
-if {$failures > 0} {
-  puts "CLOCK LATENCY CHECK FAIL ($failures items)"
-  exit 1
-}
-puts "CLOCK LATENCY CHECK PASS"
+finish_check "CLOCK LATENCY CHECK"

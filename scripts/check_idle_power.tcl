@@ -10,6 +10,7 @@
 # shown but left out of the ratio.
 
 source flow/settings.tcl
+source scripts/check_common.tcl
 
 proc setting {name default} {
   expr {[info exists ::env($name)] ? $::env($name) : $default}
@@ -24,17 +25,6 @@ set ratio_limit     0.15
 set annotated_limit 0.90
 set dump_scope      hornpipe_mus_tb/dut
 set report_dir      [setting POWER_REPORTS $build/power]
-set failures        0
-
-proc verdict {item passed text} {
-  global failures
-  if {$passed} {
-    puts "PASS $item $text"
-  } else {
-    puts "FAIL $item $text"
-    incr failures
-  }
-}
 
 file mkdir $report_dir
 
@@ -203,8 +193,4 @@ if {[llength $load_values] == 0 || [llength $idle_values] == 0} {
     [expr {1e3 * $idle_power}] [expr {1e3 * $load_power}] [expr {100.0 * $ratio}] [expr {100.0 * $ratio_limit}]]
 }
 
-if {$failures > 0} {
-  puts "IDLE POWER CHECK FAIL ($failures items)"
-  exit 1
-}
-puts "IDLE POWER CHECK PASS"
+finish_check "IDLE POWER CHECK"

@@ -8,20 +8,10 @@
 # signoff/pending lists the flow's own key for it.
 
 source flow/common.tcl
+source scripts/check_common.tcl
 
 set stage   [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
 set pending [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
-set failures 0
-
-proc verdict {item passed text} {
-  global failures
-  if {$passed} {
-    puts "PASS $item $text"
-  } else {
-    puts "FAIL $item $text"
-    incr failures
-  }
-}
 
 # Keys of the flow's own rows in the pending list
 set listed {}
@@ -35,15 +25,8 @@ if {[file exists $pending]} {
   close $file
 }
 
-open_checkpoint $stage
+open_routed_checkpoint $stage
 set block [ord::get_db_block]
-if {[file exists $build/$stage.spef]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/$stage.spef
-  }
-} else {
-  verdict parasitics 0 "no parasitics in $build/$stage.spef"
-}
 
 # ---- Nets --------------------------------------------------------------------
 set unrouted {}
@@ -105,8 +88,4 @@ set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 verdict timing/setup [expr {$setup_slack >= 0 || "flow_setup_slack" in $listed}] [format "worst setup slack %.1f ps" $setup_slack]
 verdict timing/hold  [expr {$hold_slack >= 0 || "flow_hold_slack" in $listed}]  [format "worst hold slack %.1f ps" $hold_slack]
 
-if {$failures > 0} {
-  puts "ROUTED CHECK FAIL ($failures items)"
-  exit 1
-}
-puts "ROUTED CHECK PASS"
+finish_check "ROUTED CHECK"
