@@ -46,6 +46,13 @@ if header == text[:header_end] or body == text[header_end:]:
 open(sys.argv[2], "w").write(header + body)
 PYTHON
 
+# The checker pairs no register behind a copy of a clock gate (exit 2,
+# unmatched registers), so the copies are folded back into their gates first;
+# the folding checks that each copy's pins reach the gate's drivers.
+python3 scripts/fold_gate_copies.py "$work/inputs/netlist.v" "$work/inputs/netlist_folded.v" > "$work/fold.log"
+mv "$work/inputs/netlist_folded.v" "$work/inputs/netlist.v"
+tail -n 1 "$work/fold.log"
+
 # ---- Job ---------------------------------------------------------------------
 # Two clocks, so the glitch and crossing rule is off; scan_en is held at 0,
 # the functional mode. The hints and inner stages of synthesis guide the
