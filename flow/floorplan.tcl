@@ -404,8 +404,13 @@ add_pdn_stripe -grid mesh -layer M8 -width $m8_strap_width -pitch $m8_strap_pitc
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $via_cut_pitch -max_rows 1 -max_columns $rail_via_columns
 
 # Each SRAM has its supply pins on M4. M5 straps across the macro join them
-# to the M8 straps above.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macros -halo $macro_halo
+# to the M8 straps above. The vector macros have wider straps of their own.
+define_pdn_grid -name vector -voltage_domains CORE -macro -cells $vector_master -halo $macro_halo
+add_pdn_stripe -grid vector -layer M5 -width $vector_strap_width -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2.0}]
+add_pdn_connect -grid vector -layers {M4 M5}
+add_pdn_connect -grid vector -layers {M5 M8} -cut_pitch $via_cut_pitch
+
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsearch -all -inline -exact -not $macros $vector_master] -halo $macro_halo
 add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2.0}]
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $via_cut_pitch

@@ -105,12 +105,21 @@ set strap_width          1.6
 set strap_spacing        1.0
 set m9_strap_pitch       10.8
 set m9_strap_offset      8.64
+# M8 straps stand 5.4 um apart, half the M9 pitch. The vector macros' current
+# then rises through twice the stacks from M5 and spreads over twice the
+# straps on its way to the M9 straps. The straps can't be wider, because the
+# other net's rail stacks beside them need 0.12 um of M8 spacing.
 set m8_strap_width       0.24
-set m8_strap_pitch       10.8
+set m8_strap_pitch       5.4
 set m8_rail_offset       20
 set m8_rail_spacing      5
 set macro_strap_width    0.12
 set macro_strap_pitch    2.16
+# The vector macros draw the most current for their area. Their M5 straps
+# take the next width that M5 allows (0.216 um), which holds two columns of
+# cuts in each stack up to M8. At 0.312 um, with three columns, the kit's deck
+# flags the middle V6 cuts (V6.M7.AUX.2).
+set vector_strap_width   0.216
 set via_cut_pitch        {0.114 0.114}
 set rail_via_columns     2
 
