@@ -400,15 +400,26 @@ clocks run as above. In ``shift`` both clocks run at 10 ns and scan_en is 1.
 ==============
 
 Both clock pins are at the south edge center. The clk tree is a planned
-trunk north to the die center, then an H-tree on M6 and M7 to tap points in
-the lane logic regions, with leaf trees below. One clock gate stands at the
-head of the lane array. Its enable is true while a job runs, during
-job-start initialization and the winner's vector read, and while the core
-reset is asserted, so that no lane state misses its reset. The load port,
-the factor unit and the result streamer have their own gates, and synthesis
-infers gates on register groups below them. No register is more than two
-gate levels from the clock pin, and an inferred gate that drives 20 fF or
-more is at least an ICGx4.
+trunk north to the center of the band and an H-tree on M6 and M7 to six
+taps, with leaf trees below. The trunk's first buffer stands beside the
+south center Gram pair, next to the pin, because the pin lies under that
+pair. From the center of the band a bar runs west and east to the middle of
+each lane column. At each end of the bar, arms run north and south to a tap
+at the center of each lane tile's logic, and a third tap feeds that half of
+the band. The trunk, bar and arms are routed at twice the width and spacing.
+
+One clock gate stands at the head of the lane array. Its enable is true
+while a job runs, during job-start initialization and the winner's vector
+read, and while the core reset is asserted, so that no lane state misses its
+reset. The load port, the factor unit and the result streamer have their own
+gates, and synthesis infers gates on register groups below them. The layout
+copies each of these four head gates at every tap whose region holds at
+least 16 of its loads, with the enable and test enable shared, so that each
+gated tree starts at its tap and not at the band center. Fewer loads in a
+region go to the copy of the region that holds most of them. Each copy has
+the function of its gate. No register is more than two gate levels from the
+clock pin, and an inferred gate that drives 20 fF or more is at least an
+ICGx4.
 
 Each SRAM has its own gated branch. A Gram bank's clock runs while its lane
 reads or its write queue holds a word, a vector macro's while its lane runs
@@ -417,6 +428,14 @@ while a request is pending. The insertion delay budget of 380 ps at the SS
 corner is about 200 ps of trunk and H-tree, 40 ps for the head gate, 60 ps
 for an inferred gate and 80 ps for the leaves. Idle power (clock running, no
 job) is set by the ungated trunk, the sequencer and leakage.
+
+The tree builder builds and balances the trees below the taps, through the
+gates, and may put buffers between a tap and a head gate's copy to balance
+its branch. Its skew target is 30 ps. The hclk tree is built by the tree
+builder from its pin. The gates of the skid register's main register take
+their enable from ld_out_ready, within about 35% of the period. A buffer
+stands ahead of each of them, which gives the enable about 25 ps more and
+delays their registers by as much, within the insertion delay limit.
 
 9 Timing budgets
 ================

@@ -5,20 +5,6 @@
 source flow/common.tcl
 open_checkpoint place
 
-# ---- Stream clock gates ------------------------------------------------------
-# The east ready enables the gates of the skid register's main register, with
-# about a third of the period inside the macro. The larger gates that sizing
-# picks need 110 ps of enable setup at SS, so these gates are held at the
-# smallest LVT gate allowed (under 55 ps).
-set stream_gates {}
-foreach cell [get_fanout -from [get_ports $stream_ready_port] -flat -only_cells] {
-  if {[string match ICG* [get_property $cell ref_name]]} {
-    replace_cell $cell $stream_gate_cell
-    set_dont_touch $cell
-    lappend stream_gates [get_full_name $cell]
-  }
-}
-
 # ---- Lane regions ------------------------------------------------------------
 # The lane regions are removed once the cells are placed. The tree builder and
 # the legalizer keep every cell outside a group out of its region, so the
@@ -33,39 +19,240 @@ foreach region [$lane_block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# ---- Planned trunk and H-tree ------------------------------------------------
+# The trunk runs from the clk pin north to the centre of the band, where a bar
+# runs west and east to the middle of each lane column. From each end, arms
+# run north and south to a tap at the centre of each lane tile's logic, and a
+# third branch feeds that half of the band. The clk pin lies under the south
+# centre Gram pair, so the trunk's first buffer stands beside that pair, next
+# to the pin, where the port still drives a sharp edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set clock_pin [$block findBTerm $sram_clock_port]
+set pin_x [expr {[[$clock_pin getBBox] xCenter] / double($dbu)}]
+
+# Band between the Gram rows, lane tiles between each row's Gram pairs
+set band_bottom 0.0
+set band_top [expr {[$die yMax] / double($dbu)}]
+set south_grams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $gram_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set west [expr {[$box xMin] / double($dbu)}]
+  set east [expr {[$box xMax] / double($dbu)}]
+  if {[$box yMin] / double($dbu) < $centre_y} {
+    set band_bottom [expr {max($band_bottom, [$box yMax] / double($dbu))}]
+    lappend south_grams [list $west $east]
+    if {$west < $pin_x && $pin_x <= $east} {
+      set trunk_x [expr {$west - 2.0}]
+    }
+  } else {
+    set band_top [expr {min($band_top, [$box yMin] / double($dbu))}]
+  }
+}
+set band_y [expr {($band_bottom + $band_top) / 2.0}]
+set south_grams [lsort -real -index 0 $south_grams]
+set column_x {}
+foreach {west east} {0 1 2 3} {
+  lappend column_x [expr {([lindex $south_grams $west 1] + [lindex $south_grams $east 0]) / 2.0}]
+}
+set north_y [expr {($band_top + [$core yMax] / double($dbu)) / 2.0}]
+set south_y [expr {([$core yMin] / double($dbu) + $band_bottom) / 2.0}]
+
+proc clock_region {inst} {
+  global dbu centre_x band_bottom band_top
+  lassign [$inst getLocation] x y
+  set side [expr {$x / double($dbu) < $centre_x ? "west" : "east"}]
+  if {$y / double($dbu) > $band_top} {
+    return north_$side
+  } elseif {$y / double($dbu) < $band_bottom} {
+    return south_$side
+  }
+  return band_$side
+}
+
+# One cell of the planned tree, placed at a point in microns
+proc plan_cell {name master x y} {
+  global block dbu
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc plan_buffer {name master input x y} {
+  global block
+  set inst [plan_cell $name $master $x $y]
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+set clock_port_net [$clock_pin getNet]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set trunk [plan_buffer htree_trunk $clock_trunk_buffer $clock_port_net $trunk_x [expr {$core_bottom + 1.0}]]
+set bar [plan_buffer htree_bar $clock_trunk_buffer $trunk $centre_x $band_y]
+set taps {}
+set tap_points {}
+foreach side {west east} x $column_x {
+  set arm [plan_buffer htree_arm_$side $clock_trunk_buffer $bar $x $band_y]
+  foreach region [list north_$side south_$side band_$side] y [list $north_y $south_y $band_y] {
+    if {[string match band_* $region]} {
+      set x [expr {$x + 2.0}]
+    }
+    dict set taps $region [plan_buffer htree_tap_$region $clock_tap_buffer $arm $x $y]
+    dict set tap_points $region [list [expr {$x + 2.0}] $y]
+  }
+}
+
+# ---- Head gates --------------------------------------------------------------
+# A gate on clk that drives other gates (the lane array, load port, factor
+# unit and result streamer gates) is copied at every tap whose region holds
+# enough of its loads, and the copy stands at the tap, so that its gated tree
+# starts there and not at the band centre. Loads in a region with fewer go to
+# the copy of the region that holds most of them, since a copy clocks its
+# ungated branch every cycle for the few flops that it saves.
+set head_gates {}
+foreach iterm [$clock_port_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal] && [string match ICG* [[[$load getInst] getMaster] getName]]} {
+      lappend head_gates $inst
+      break
+    }
+  }
+}
+
+set head_copies {}
+foreach gate $head_gates {
+  set name [$gate getName]
+  set master [[$gate getMaster] getName]
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend loads [clock_region [$iterm getInst]] $iterm
+    }
+  }
+  set main_region [lindex [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $loads] 0]
+  foreach region [dict keys $loads] {
+    if {$region ne $main_region && [llength [dict get $loads $region]] < $head_gate_min_loads} {
+      dict lappend loads $main_region {*}[dict get $loads $region]
+      dict unset loads $region
+    }
+  }
+  lassign [dict get $tap_points $main_region] x y
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [dict get $taps $main_region]
+  dict lappend head_copies $main_region $gate
+
+  # Copies take the layout tool's own names for gate copies, which the
+  # equivalence check pairs with the gate.
+  set copy_number 0
+  foreach region [dict keys $loads] {
+    if {$region eq $main_region} {
+      continue
+    }
+    set copy_name clone_[incr copy_number]_[regsub -all {[].[]} $name _]
+    lassign [dict get $tap_points $region] x y
+    set copy [plan_cell $copy_name $master $x $y]
+    set copy_clock [odb::dbNet_create $block ${copy_name}_clock]
+    $copy_clock setSigType CLOCK
+    [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+    [$copy findITerm SE] connect [[$gate findITerm SE] getNet]
+    [$copy findITerm GCLK] connect $copy_clock
+    [$copy findITerm CLK] connect [dict get $taps $region]
+    foreach iterm [dict get $loads $region] {
+      $iterm disconnect
+      $iterm connect $copy_clock
+    }
+    dict lappend head_copies $region $copy
+  }
+}
+
+# Every other clk sink moves to the tap tree of its region.
+foreach iterm [$clock_port_net getITerms] {
+  if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "htree_trunk"} {
+    continue
+  }
+  set region [clock_region [$iterm getInst]]
+  $iterm disconnect
+  $iterm connect [dict get $taps $region]
+}
+global_connect
+detailed_placement -max_displacement $detail_max_displacement
+
+set plan_cells [get_cells htree_*]
+set_dont_touch $plan_cells
+foreach net $clock_plan_nets {
+  set_dont_touch [get_nets $net]
+}
+puts "clock_tree: planned tree of [llength $plan_cells] buffers, [llength $head_gates] head gates in [llength [concat {*}[dict values $head_copies]]] copies"
+
+# ---- Stream clock gates ------------------------------------------------------
+# The east ready enables the gates of the skid register's main register, with
+# about a third of the period inside the macro. The larger gates that sizing
+# picks need 110 ps of enable setup at SS, so these gates are held at the
+# smallest LVT gate allowed (under 55 ps).
+set stream_gates {}
+foreach cell [get_fanout -from [get_ports $stream_ready_port] -flat -only_cells] {
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    replace_cell $cell $stream_gate_cell
+    set_dont_touch $cell
+    lappend stream_gates [get_full_name $cell]
+  }
+}
+
 # ---- Clock trees -------------------------------------------------------------
-# The SRAM clock pins stay on the tree while it is built. The builder balances
-# each SRAM's gated branch against the registers, which put the SRAM pins
-# within -25 to +61 ps of the registers' mean arrival at SS; gates hung on
-# leaves of the register tree after the build came 72 to 163 ps late.
+# The builder keeps the planned buffers and builds the trees below the taps,
+# through the head gates' copies, and the hclk tree from its port. The SRAM
+# clock pins stay on their gates' trees while they are built, so each SRAM
+# branch is balanced against the registers.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 
-# The builder puts a root buffer behind each stream gate. It is moved ahead of
-# the gate, so that the gate's clock comes later by the buffer's delay, which
-# the enable from the east pin needs, while its registers keep their latency.
-set block [ord::get_db_block]
-set moved 0
-foreach name $stream_gates {
-  set gated [[[$block findInst $name] findITerm GCLK] getNet]
-  set loads {}
-  foreach iterm [$gated getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  if {[llength $loads] != 1 || ![regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} {
-    continue
-  }
-  set buffer [lindex $loads 0]
-  set master [[$buffer getMaster] getName]
-  remove_buffers [list [$buffer getName]]
-  unset_dont_touch [get_cells $name]
-  insert_buffer -buffer_cell $master -load_pins [get_pins $name/CLK] -buffer_name stream_gate_clock -net_name stream_gate_clock
-  set_dont_touch [get_cells $name]
-  incr moved
+# The builder also puts a root buffer between the clk pin and the trunk
+# buffer, which stand a few microns apart. It adds 25 ps to every clk sink
+# and is taken out by hand, since the resizer keeps a buffer on a port.
+set port_loads [lmap iterm [$clock_port_net getITerms] {$iterm getInst}]
+if {[llength $port_loads] == 1 && [[lindex $port_loads 0] getName] ne "htree_trunk"} {
+  set root [lindex $port_loads 0]
+  set root_clock [[$root findITerm Y] getNet]
+  unset_dont_touch [get_cells htree_trunk]
+  [[$block findInst htree_trunk] findITerm A] connect $clock_port_net
+  set_dont_touch [get_cells htree_trunk]
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $root_clock
 }
-puts "clock_tree: root buffers of $moved stream gates moved ahead of them"
+
+# Planned nets: M6 and M7 (global_route.tcl) at twice the width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [concat [$clock_port_net getName] $clock_plan_nets] {
+  assign_ndr -ndr clock_trunk -net $net
+}
+
+# A buffer ahead of each stream gate gives the enable from the east pin the
+# buffer's delay more. The gate's own tree stays below it, so its registers
+# come later by the same delay, which the insertion delay limit still allows;
+# a gate that drove its registers without that tree gave them a slew of
+# 104 ps at TT (run R10).
+foreach name $stream_gates {
+  unset_dont_touch [get_cells $name]
+  insert_buffer -buffer_cell $stream_gate_buffer -load_pins [get_pins $name/CLK] -buffer_name stream_gate_clock -net_name stream_gate_clock
+  set_dont_touch [get_cells $name]
+}
+puts "clock_tree: buffers ahead of [llength $stream_gates] stream gates"
 
 # ---- Gate levels -------------------------------------------------------------
 # Clock gates between each register or SRAM clock pin and its clock port,

@@ -7,6 +7,7 @@ open_checkpoint cts
 
 # ---- Global route ------------------------------------------------------------
 set_global_routing_layer_adjustment $signal_layers $groute_adjustment
+set_net_routing -layers $clock_plan_layers [get_nets $clock_plan_nets]
 global_route -congestion_iterations $groute_iterations \
   -congestion_report_file $build/reports/groute_first_congestion.rpt -verbose
 

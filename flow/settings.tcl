@@ -147,9 +147,16 @@ set clock_max_skew       30
 set clock_max_slew       60
 set max_gate_levels      2
 set sram_clock_port      clk
+set fabric_clock_port    hclk
+set clock_plan_nets      {htree_trunk_clock htree_bar_clock htree_arm_west_clock htree_arm_east_clock}
+set clock_plan_layers    M6-M7
+set head_gate_min_loads  16
+set clock_trunk_buffer   BUFx24_ASAP7_75t_L
+set clock_tap_buffer     BUFx16f_ASAP7_75t_L
 set sram_clock_pins      {clk rclk wclk}
 set stream_ready_port    ld_out_ready
 set stream_gate_cell     ICGx4_ASAP7_75t_L
+set stream_gate_buffer   BUFx12_ASAP7_75t_L
 
 # ---- Global route ------------------------------------------------------------
 set groute_adjustment    0.25
