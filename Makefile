@@ -10,7 +10,7 @@ BUILD     ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 export BUILD RTL_FILES
 
-.PHONY: all synth floorplan scan gplace stitch place cts groute route eco final images early equivalence \
+.PHONY: all synth floorplan scan gplace stitch place cts groute route eco final images early equivalence fold_gate_copies_fails \
         check_floorplan check_floorplan_fails check_routed check_routed_fails vt_share vt_share_fails \
         model_check bench ci signoff check_clock_latency check_clock_latency_fails \
         check_abutted_path check_abutted_path_fails scan_shift scan_shift_fails reset_xcheck \
@@ -148,6 +148,15 @@ doc/layout.png: $(BUILD)/final.odb scripts/layout_image.tcl
 # The final netlist, scan chains stitched, against the RTL.
 equivalence: $(BUILD)/final.odb
 	$(EQUIVALENCE) $(BUILD)/final.v
+
+# Folding the clock gate copies must refuse a copy whose enable is not its
+# gate's.
+fold_gate_copies_fails: $(BUILD)/final.odb
+	@perl -0pe 's/(clone_1_u_compute_core_u_lane_gate_u_icg \([^;]*?\.ENA\()[^)]*/$${1}scan_en/s or die "copy not found\n"' \
+	  $(BUILD)/final.v > $(BUILD)/fold_bad_enable.v
+	@python3 scripts/fold_gate_copies.py $(BUILD)/fold_bad_enable.v $(BUILD)/fold_bad_enable_out.v > $(BUILD)/fold_bad_enable.log 2>&1; \
+	 status=$$?; cat $(BUILD)/fold_bad_enable.log; \
+	 test $$status -eq 1 && grep -q '^copy clone_1_u_compute_core_u_lane_gate_u_icg: ENA reaches scan_en' $(BUILD)/fold_bad_enable.log
 
 # ---- Early sign-off ----------------------------------------------------------
 early: $(BUILD)/place.odb
@@ -296,23 +305,73 @@ model_check:
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
+# ---- Hand-off views ----------------------------------------------------------
+# The abstract, the Liberty models at SS, TT and FF with their insertion
+# delays and SPEFs, the netlist, the integration constraints and the pin
+# order, all from the routed layout. Each corner is a session of its own and
+# its own target, so the corners can run side by side; the SS session also
+# writes the abstract, the netlist and the constraints.
+.PHONY: views liberty_SS liberty_TT liberty_FF check_liberty check_liberty_fails
+
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+view_inputs  := $(BUILD)/final.odb flow/views.tcl flow/settings.tcl constraints/func.sdc
+write_views   = mkdir -p $(VIEWS) && VIEW_CORNER=$(1) $(LAYOUT) -log $(VIEWS)/views_$(1).log flow/views.tcl > /dev/null \
+                || { tail -n 20 $(VIEWS)/views_$(1).log; exit 1; }
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(addprefix $(VIEWS)/$(DESIGN),.lef .v .sdc _pins.csv)
+
+liberty_SS liberty_TT liberty_FF: liberty_%: $(VIEWS)/$(DESIGN)_%.lib
+
+$(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc &: $(view_inputs)
+	$(call write_views,SS)
+
+$(VIEWS)/$(DESIGN)_TT.lib $(VIEWS)/$(DESIGN)_FF.lib: $(VIEWS)/$(DESIGN)_%.lib: $(view_inputs)
+	$(call write_views,$*)
+
+$(VIEWS)/$(DESIGN)_pins.csv: $(BUILD)/final.odb scripts/pin_order.py
+	@mkdir -p $(VIEWS)
+	python3 scripts/pin_order.py $(BUILD)/final.def $@
+
+# Every arc of the three models against flat timing of the routed macro at
+# its corner; the check must also fail on one arc, and on no other, in a copy
+# of the TT model with the setup of hsel raised by 50 ps.
+check_liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	   CHECK_CORNER=$$corner $(LAYOUT) scripts/check_liberty.tcl > $(VIEWS)/check_liberty_$$corner.log 2>&1 || status=1; \
+	   grep -E '^(FAIL|LIBERTY|  )' $(VIEWS)/check_liberty_$$corner.log; \
+	   grep -q "^LIBERTY CHECK $$corner PASS" $(VIEWS)/check_liberty_$$corner.log || status=1; \
+	 done; exit $$status
+
+shift_hsel_setup = s/(pin\("hsel"\) \{(?:(?!pin\().)*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*values\()([^)]*)/ \
+                   my ($$head, $$table) = ($$1, $$2); $$table =~ s{(-?\d+(?:\.\d+)?)}{$$1 + 50}ge; $$head . $$table/se \
+                   or die "setup arc of hsel not found\n"
+
+check_liberty_fails: $(VIEWS)/$(DESIGN)_TT.lib
+	@perl -0777 -pe '$(shift_hsel_setup)' $< > $(VIEWS)/$(DESIGN)_TT_shifted.lib
+	@CHECK_CORNER=TT CHECK_LIBERTY=$(VIEWS)/$(DESIGN)_TT_shifted.lib $(LAYOUT) scripts/check_liberty.tcl > $(VIEWS)/check_liberty_shifted.log 2>&1; \
+	 status=$$?; grep -E '^(FAIL|LIBERTY) ' $(VIEWS)/check_liberty_shifted.log; \
+	 test $$status -eq 1 && test $$(grep -c '^FAIL ' $(VIEWS)/check_liberty_shifted.log) -eq 1 \
+	   && grep -q '^FAIL TT/setup/hsel/hclk ' $(VIEWS)/check_liberty_shifted.log \
+	   && grep -q '^LIBERTY CHECK TT FAIL' $(VIEWS)/check_liberty_shifted.log
+
 # ---- Continuous integration --------------------------------------------------
 # The model, the bench with its mutants, the flow through routing and its
 # checks, the early sign-off on the placed layout, and the equivalence of the
 # final netlist with the RTL.
 ci: model_check bench $(BUILD)/final.gds check_routed check_routed_fails check_floorplan \
     check_floorplan_fails vt_share vt_share_fails check_abutted_path check_abutted_path_fails \
-    check_clock_latency_fails scan_shift scan_shift_fails reset_xcheck reset_xcheck_fails idle_power idle_power_fails \
-    early equivalence
+    check_clock_latency check_clock_latency_fails scan_shift scan_shift_fails reset_xcheck reset_xcheck_fails idle_power idle_power_fails \
+    check_liberty check_liberty_fails early equivalence fold_gate_copies_fails
 
 # ---- Sign-off ----------------------------------------------------------------
 # The whole sign-off, then the project's own checks; every one runs, and the
 # target fails if any of them fails.
 OWN_CHECKS = check_routed check_floorplan vt_share check_clock_latency check_abutted_path scan_shift \
-             reset_xcheck idle_power
+             reset_xcheck idle_power check_liberty
 
-signoff: final
-	status=0; signoff run signoff/$(DESIGN).toml || status=1; \
+signoff: final views
+	status=0; signoff run signoff/$(DESIGN).toml --record || status=1; \
 	 for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	 exit $$status
 
