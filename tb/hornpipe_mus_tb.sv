@@ -1099,12 +1099,36 @@ module hornpipe_mus_tb;
     release_buffer(1'b0);
     check_register(STATUS_OFFSET, 32'h2, 32'h2);
 
+    // A beat of the frame in progress taken with ENABLE low is consumed, even when it is still in
+    // the input register behind a stalled east beat as the frame is dropped. It is not a stray beat.
+    wait_register(STATUS_OFFSET, 32'h3, 32'h2, "ENABLE low in the core, job running");
+    u_east.hold = 1'b1;
+    queue_foreign_frame(2'd2, 1);
+    queue_frame(first_case, OWN, 1'b0, 100, 100, 1'b0);
+    queue_frame(first_case, OWN, 1'b1, 101, 101, 1'b0);
+    begin
+      longint start;
+      start = clk_cycle;
+      while (u_load.pending() > 1) begin
+        if (clk_cycle - start > 1000)
+          abort_run("frame beat not taken behind the stalled east beat");
+        @(posedge clk);
+      end
+    end
+    check_register(STATUS_OFFSET, 32'h2, 32'h2);
+
     // The running job finishes and sends its packet; then the buffers are emptied
     wait_packets(1);
     next_buffer = 1'b0;
     wait_register(STATUS_OFFSET, 32'hFFFF_FFFF, status_word(0, 0, 0, 0, 0, OWN, 1'b0), "buffers emptied");
     check_register(READY_OFFSET, 32'h1);
     check_register(JOB_COUNT_OFFSET, 32'h1);
+    check_register(FRAME_ERRORS_OFFSET, 32'h0);
+    if (u_load.pending() != 1)
+      fail($sformatf("%0d beats taken behind the stalled east beat, expected 2", 3 - u_load.pending()));
+    u_east.hold = 1'b0;
+    wait_load_empty();
+    repeat (20) @(posedge clk);
     check_register(FRAME_ERRORS_OFFSET, 32'h0);
 
     // With ENABLE low every beat is forwarded, own carrier too, through the skid register
@@ -1562,6 +1586,17 @@ module hornpipe_mus_tb;
       check_register(12'(WEIGHTS_OFFSET + 8 * a), weight_shadow[a][31:0]);
       check_register(12'(WEIGHTS_OFFSET + 8 * a + 4), weight_shadow[a][63:32]);
     end
+
+    // Back-to-back reads of words that differ
+    for (int a = 0; a < 128; a += 8) begin
+      int half;
+      half = (a / 8) % 2;
+      void'(u_ahb.read_check(12'(WEIGHTS_OFFSET + 8 * a + 4 * half), weight_shadow[a][32 * half +: 32]));
+      void'(u_ahb.read_check(READY_OFFSET, 32'h3));
+      void'(u_ahb.read_check(JOB_COUNT_OFFSET, 32'h0));
+      void'(u_ahb.read_check(STATUS_OFFSET, status_word(1, 0, 0, 0, 0, 2'd1, 1'b0)));
+    end
+    wait_ahb_idle();
 
     // Byte and halfword writes merge into their word
     for (int a = 0; a < 128; a += 9) begin
