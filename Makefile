@@ -370,8 +370,11 @@ ci: model_check bench $(BUILD)/final.gds check_routed check_routed_fails check_f
 OWN_CHECKS = check_routed check_floorplan vt_share check_clock_latency check_abutted_path scan_shift \
              reset_xcheck idle_power check_liberty
 
+# Four cores keep the whole run within the machine's 48 GB.
+SIGNOFF_CORES ?= 4
+
 signoff: final views
-	status=0; signoff run signoff/$(DESIGN).toml --record || status=1; \
+	status=0; signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --record || status=1; \
 	 for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	 exit $$status
 
