@@ -71,7 +71,8 @@ ID    Failing case                                             Severity Fix     
 ===== ======================================================== ======== ========================================================== ================================================
 DR-12 A reset of one domain alone cleared one FIFO pointer     serious  Either reset resets both sides of the FIFO through a       bench ``core_reset`` and ``fabric_reset``
       and not the other, so old writes (weights, READY) were            handshake, and neither side leaves reset before the other
-      replayed; a one-cycle core reset could be missed by hclk.         has acknowledged (specification 7.2).
+      replayed; a one-cycle core reset could be missed by               has acknowledged (specification 7.2).
+      hclk.
 DR-13 A discarded frame left its weights READY, so every       serious  A discarded frame uses up its job: a zero-user packet with bench ``stream_errors``
       later Gram matrix ran with the previous frame's weights.          stop reason FRAME_ERROR, and its weight buffer is released
                                                                         (interface 3.2).
@@ -82,10 +83,38 @@ DR-15 After a core reset, a beat taken before ENABLE and       serious  ld_in_re
       CARRIER were copied was forwarded, and the rest of its            CARRIER have been copied (specification 7.2).               first cycle after reset)
       frame was lost.
 DR-16 A fabric reset kept the waiting Gram buffer and the      serious  After a fabric reset, once the running job ends, the Gram  bench ``fabric_reset``
-      READY flags, so the restart paired old matrices with new          buffers are emptied, READY is cleared and the order returns
-      weights.                                                          to buffer 0; a core reset does the same (specification
-                                                                        7.2).
+      READY flags, so the restart paired old matrices with new          buffers are emptied, READY is cleared and the order
+      weights.                                                          returns to buffer 0; a core reset does the same
+                                                                        (specification 7.2).
 DR-17 An AHB access in the first hclk cycles after hresetn     serious  The address phase is captured by registers without reset,  bench ``fabric_reset``
       rose was lost while the slave's synchronized reset was            and hreadyout stays low until the slave's reset ends
       still active.                                                     (specification 7.2).
+===== ======================================================== ======== ========================================================== ================================================
+
+3 Review of the clock tree change
+=================================
+
+The planned trunk and H-tree, with the head clock gates copied at their
+taps (specification 8), changed the clock structure of the plan. The change
+was read in the same way, from the requirements and the plan alone, and the
+faults below were found, all on the first routed layout with copies.
+
+===== ======================================================== ======== ========================================================== ================================================
+ID    Failing case                                             Severity Fix                                                        Covered by
+===== ======================================================== ======== ========================================================== ================================================
+DR-18 A gate copy for a single flop (the factor gate's west    minor    A region gets its own copy only with 16 or more of the     clock tree stage report; idle power check
+      copy) clocked four balancing buffers every idle cycle             gate's loads; fewer go to the copy of the region that       (run R11: 10.9%)
+      to save one flop's clock pin.                                     holds most of them.
+DR-19 The specification said every copy hangs on its tap       minor    The text says that the builder may put buffers ahead of a  specification 8
+      buffer, while six of twelve stood behind one to four              copy to balance its branch, and gives 30 ps as the
+      balancing buffers, and it gave the 30 ps skew target as           builder's target, not as a measured skew.
+      a measured skew (62 ps over all register pins).
+DR-20 The latency limit was held in CI only by its failing     minor    CI runs the latency check itself on every landing.         ``make check_clock_latency`` in ``make ci``
+      case, while the worst sink stood 4.3 ps under 380 ps.
+DR-21 The equivalence job allowed cloned gates, which lets a   minor    The key is dropped; copies are folded into their gates     ``make equivalence``, ``make
+      pass say less, and the reason given for it did not hold.          after a check of their pins, and the folding is shown to   fold_gate_copies_fails``
+                                                                        refuse a copy with another enable.
+DR-22 The budget of 200, 40, 60 and 80 ps left no room for     minor    The buffer and its delay are stated in specification 8;    own latency check (run R11: 374.1 ps at a skid
+      the buffer ahead of each stream gate, and the skid                the latency check and the sign-off port skew check hold     register); sign-off port skew (36.0 ps, limit
+      registers behind it are the latest sinks.                         them.                                                       45.5 ps)
 ===== ======================================================== ======== ========================================================== ================================================

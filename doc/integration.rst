@@ -7,7 +7,7 @@ Hornpipe-MUS Integration Notes
 =================================
 
 Hornpipe-MUS is delivered as a flat ASAP7 hard macro of 194.832 x 244.080 um
-(run R7). Four instances are abutted west to east, one for each component
+(run R11). Four instances are abutted west to east, one for each component
 carrier, and the Gram stream passes through all of them. These notes give
 what the chip team needs to place, join and time the instances. The ports
 and their behaviour are given in the interface specification
@@ -33,19 +33,33 @@ reset and scan pins east of it, with clk and hclk in the middle.
 
 The supply pins are the M9 straps of VDD and VSS. Signals use M1 to M7, so
 M8 and M9 above the macro carry only its own grid, and the chip grid
-connects to the M9 straps. The static drop of the macro's own grid is not
-yet within its 2.5% limit (run S1), and the chip's share of the drop adds to
-it.
+connects to the M9 straps. The static drop of the macro's own grid is 1.99%
+on VDD and 1.36% on VSS (run R11, with the supplies at the M9 pins), within
+its 2.5% limit. The chip's share of the drop adds to it, so the two must be
+budgeted together.
 
 3 Clocks and resets
 ===================
 
 clk (909 ps) and hclk (2.5 ns) enter at the center of the south edge and
 are asynchronous to each other. Each instance needs its own clk and hclk
-pins driven; the insertion delay of the macro's clk tree is given with the
-Liberty views once they are written. rst_n must be held low for at least
-5 clk cycles and hresetn for at least 2 hclk cycles for the port rules of the
-interface specification, and both clocks must run during either reset.
+pins driven. The insertion delays of the routed macro (run R11, rising
+edge, late, no slew at the clock pin) are given in the table below; the
+Liberty models carry them too.
+
+======= ========================= =========================
+Corner  clk min / mean / max (ps) hclk min / mean / max (ps)
+======= ========================= =========================
+SS      301.5 / 321.1 / 356.5     205.0 / 207.3 / 210.5
+TT      234.4 / 246.4 / 270.4     160.8 / 162.7 / 165.0
+FF      191.6 / 203.7 / 222.6     135.0 / 136.8 / 138.7
+======= ========================= =========================
+
+rst_n must be held low for at least 5 clk cycles and hresetn for at least
+2 hclk cycles for the port rules of the interface specification, and both
+clocks must run during either reset. The Liberty models time rst_n and
+hresetn into their synchronizers as ordinary inputs, so the chip's
+constraints must bound them as the macro's own constraints do.
 
 4 Timing at the boundary
 ========================
@@ -53,13 +67,39 @@ interface specification, and both clocks must run during either reset.
 The west and east ports are constrained at 65% of the clk period outside
 the macro, so that the path from one instance's skid register to its
 neighbor's fits one period. With both halves summed on the routed macro,
-that path leaves 343 ps of its period (run R6), before any clock skew
+that path leaves 393.4 ps of its period (run R11), before any clock skew
 between neighbors. The result stream has 50% of the period outside, and
 the AHB ports 1.25 ns of hclk.
 
 5 Hand-off views
 ================
 
-The GDS (``make final``, build/hornpipe_mus/final.gds) and the final
-netlist are built. The abstract view, the Liberty models at SS, TT and FF,
-the SPEF and the hand-off SDC are not yet written.
+``make views`` writes the views below from the routed layout into
+build/hornpipe_mus/views/, and ``make final`` the GDS. Each Liberty model
+is written in a session with its own corner's libraries alone, from the
+functional constraints without their driving cell, so that the chip's own
+drivers take its place.
+
+============================== ==============================================
+File                           Contents
+============================== ==============================================
+final.gds (build folder)       layout, with the kit's cells merged; the SRAM
+                               abstracts stay empty
+hornpipe_mus.lef               abstract: pins on M4, M5 and M6, supply pins
+                               on M8 and M9
+hornpipe_mus_SS.lib, _TT, _FF  timing models at the three corners
+hornpipe_mus_SS_insertion.rpt  insertion delay of each clock at SS (and _TT,
+                               _FF)
+hornpipe_mus_SS.spef           parasitics of the routed layout (and _TT, _FF)
+hornpipe_mus.v                 final netlist, without tap and fill cells
+hornpipe_mus.sdc               functional constraints of the macro
+hornpipe_mus_pins.csv          pin order: name, direction, edge, layer and
+                               offset along the edge
+============================== ==============================================
+
+Every arc of the three models lies within 2.0 ps of flat timing of the
+routed macro at its corner (``make check_liberty``, run R11). The models
+leave out the macro's own exceptions with -through or -to, which are its
+internal clock crossings, and their minimum pulse widths were not
+compared. The SRAMs have typical views only, so the SS and FF models are
+estimates where a path touches an SRAM.

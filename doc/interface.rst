@@ -90,16 +90,16 @@ the CARRIER register) and decides as the table below gives. An own frame is
 in progress from its first beat until its 260th beat is taken or it is cut
 short.
 
-========================= ============================ ==============================================
-ld_in_first              Carrier                      Outcome
-========================= ============================ ==============================================
+========================= ============================ ======================================================
+ld_in_first               Carrier                      Outcome
+========================= ============================ ======================================================
 1                         own, ENABLE = 1              starts an own frame; a frame in progress is cut short
 1                         own, ENABLE = 0              forwarded; a frame in progress is cut short
 0                         own, frame in progress       consumed as the frame's next beat
 0                         own, no frame in progress    stray beat: dropped and counted if ENABLE = 1,
                                                        forwarded if ENABLE = 0
 any                       other                        forwarded
-========================= ============================ ==============================================
+========================= ============================ ======================================================
 
 A frame is committed when its 260th beat is taken, and nothing that comes
 after can change it. An own frame that is cut short is discarded and

@@ -445,15 +445,15 @@ clock arrival at the registers, at the SS corner (0.63 V, 100 C) for setup
 and at SS and FF for hold, with 5% OCV and an uncertainty of 30 ps for setup
 and 10 ps for hold.
 
-================ ====== ============== =============== =============================
-Ports            Mode   Input delay    Output delay    Internal budget
-================ ====== ============== =============== =============================
-ld_in_*, ld_out_* func  65% of 909 ps  65% of 909 ps   about 270 ps to or from the
-                                                       skid register
-res_*, south      func  50%            50%             about 420 ps
-AHB (h*)          func  1.25 ns        1.25 ns         about 1.2 ns
-every port        shift 50% of 10 ns   50% of 10 ns
-================ ====== ============== =============== =============================
+================= ====== ============== =============== =============================
+Ports             Mode   Input delay    Output delay    Internal budget
+================= ====== ============== =============== =============================
+ld_in_*, ld_out_* func   65% of 909 ps  65% of 909 ps   about 270 ps to or from the
+                                                        skid register
+res_*, south      func   50%            50%             about 420 ps
+AHB (h*)          func   1.25 ns        1.25 ns         about 1.2 ns
+every port        shift  50% of 10 ns   50% of 10 ns
+================= ====== ============== =============== =============================
 
 An abutted path runs from one instance's skid register through its east pin
 into the west pin and skid register of the neighbor. The specification's
@@ -532,8 +532,28 @@ macro's supply pins. Via stacks join them at a pitch chosen for a static
 drop of at most 2.5% on each rail. A stack from a rail to an M9 strap is two
 cuts wide, so that its pads on M4 and M6 leave the horizontal tracks under
 the strap to the signals. Vias through V6 and V8 keep a cut pitch of
-0.114 um. Each SRAM is joined from its M4 supply pins by a macro grid.
-Signals stay on M1 to M7.
+0.114 um. Each SRAM is joined from its M4 supply pins by a macro grid of
+M5 straps 2.16 um apart, which run up to the M8 straps. The straps are
+0.12 um wide, and 0.216 um over the vector macros, which draw the most
+current for their area, so that each of their stacks to M8 holds two
+columns of cuts.
+
+The straps are given in the table below.
+
+========= ========== =========== =========================================
+Layer     Width (um) Pitch (um)  Role
+========= ========== =========== =========================================
+M1, M2    0.018      row         rails on every row
+M5        0.12       2.16        macro grid over the Gram, factor and
+                                 weight macros
+M5        0.216      2.16        macro grid over the vector macros
+M8        0.24       5.4         straps along the rails, joined to M9
+M9        1.6        10.8        supply pins of the macro
+========= ========== =========== =========================================
+
+Signals stay on M1 to M7. With the sign-off command's IR analysis (supplies
+at the M9 pins and the macro powers of the specification), the static drop
+of run R11 is 1.99% on VDD and 1.36% on VSS.
 
 11 Test
 =======

@@ -20,7 +20,7 @@ Run  Commit     LANES   Stage        WNS      TNS       Hold   Overflow DRC     
 R1   a9ccbc0    8       synthesis    n/a      n/a       n/a    n/a      n/a       31,601       trial_synthesis.rst
 R2   0628a5c    8       placement    -184.2   -3,477    -4.1   n/a      n/a       34,698       trial_synthesis.rst
 R3   a9ccbc0    4       synthesis    n/a      n/a       n/a    n/a      n/a       26,345       trial_synthesis.rst
-R4   a9ccbc0    4       global place failed: a lane region over 100% (GPL-0301)        n/a          trial_synthesis.rst
+R4   a9ccbc0    4       global place failed   n/a       n/a    n/a      n/a       n/a          trial_synthesis.rst
 R5   a9ccbc0    4       placement    -65.1    -555.6    -8.5   n/a      n/a       28,872       trial_synthesis.rst
 R6   5a460b0    4       placement    2.5      0         -8.3   n/a      n/a       28,957       first_routing.rst
 R6   5a460b0    4       clock tree   -70.9    -6,003    0.8    n/a      n/a       30,596       first_routing.rst
@@ -36,4 +36,8 @@ R10  5e3a1d0    4       placement    -1.4     -2.8      -8.7   n/a      n/a     
 R10  5e3a1d0    4       clock tree   -27.4    -109      10.0   n/a      n/a       29,995       merged_tree_grid.rst
 R10  5e3a1d0    4       global route -29.7    -134      10.1   699      n/a       30,274       merged_tree_grid.rst
 R10  5e3a1d0    4       final        -9.5     -17.1     9.6    n/a      0         30,445       merged_tree_grid.rst
+R11  688dafb    4       placement    17.4     0         -8.3   n/a      n/a       28,937       planned_clock_tree.rst
+R11  688dafb    4       clock tree   2.3      0         10.0   n/a      n/a       29,499       planned_clock_tree.rst
+R11  688dafb    4       global route 12.6     0         10.1   1,104    n/a       29,749       planned_clock_tree.rst
+R11  688dafb    4       final        15.7     0         13.9   n/a      0         29,924       planned_clock_tree.rst
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================
