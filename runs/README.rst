@@ -40,4 +40,5 @@ R11  688dafb    4       placement    17.4     0         -8.3   n/a      n/a     
 R11  688dafb    4       clock tree   2.3      0         10.0   n/a      n/a       29,499       planned_clock_tree.rst
 R11  688dafb    4       global route 12.6     0         10.1   1,104    n/a       29,749       planned_clock_tree.rst
 R11  688dafb    4       final        15.7     0         13.9   n/a      0         29,924       planned_clock_tree.rst
+S2   cecfd12    4       sign-off     14.0     n/a       13.4   n/a      0         29,924       signoff_2.rst
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================
