@@ -11,11 +11,11 @@ open_checkpoint place
 # leaf buffers of the lane registers stood in a line along the band edges,
 # 60 to 90 um from their registers, with slews over 100 ps at the registers.
 # Placed cells keep their sites, since detailed placement is incremental.
-set lane_block [ord::get_db_block]
-foreach group [$lane_block getGroups] {
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }
-foreach region [$lane_block getRegions] {
+foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
@@ -26,7 +26,6 @@ foreach region [$lane_block getRegions] {
 # third branch feeds that half of the band. The clk pin lies under the south
 # centre Gram pair, so the trunk's first buffer stands beside that pair, next
 # to the pin, where the port still drives a sharp edge.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
