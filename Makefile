@@ -357,8 +357,8 @@ check_liberty_fails: $(VIEWS)/$(DESIGN)_TT.lib
 
 # ---- Continuous integration --------------------------------------------------
 # The model, the bench with its mutants, the flow through routing and its
-# checks, the early sign-off on the placed layout, and the equivalence of the
-# final netlist with the RTL.
+# checks, the hand-off views and their Liberty check, the early sign-off on
+# the placed layout, and the equivalence of the final netlist with the RTL.
 ci: model_check bench $(BUILD)/final.gds check_routed check_routed_fails check_floorplan \
     check_floorplan_fails vt_share vt_share_fails check_abutted_path check_abutted_path_fails \
     check_clock_latency check_clock_latency_fails scan_shift scan_shift_fails reset_xcheck reset_xcheck_fails idle_power idle_power_fails \
