@@ -6,8 +6,8 @@
 Hornpipe-MUS Design Review
 =============================
 
-The plan was read against the requirements by people who had no part in
-it, each working concrete cases through it step by step. Every fault below
+The plan was read against the requirements independently of its writing,
+with concrete cases worked through it step by step. Every fault below
 was shown with a failing case, and the plan was changed as stated. The
 last column names the testbench run (``+test=NAME`` of the top-level
 bench), the flow run or the own script that covers the case.
