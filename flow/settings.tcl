@@ -147,7 +147,6 @@ set clock_max_skew       30
 set clock_max_slew       60
 set max_gate_levels      2
 set sram_clock_port      clk
-set fabric_clock_port    hclk
 set clock_plan_nets      {htree_trunk_clock htree_bar_clock htree_arm_west_clock htree_arm_east_clock}
 set clock_plan_layers    M6-M7
 set head_gate_min_loads  16
