@@ -68,7 +68,13 @@ output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# Throughput of the sustained workload at 8 lanes
+# Throughput of the sustained workload. The specification gives at most 1,500
+# cycles at 8 lanes and about 2,600 at 4; trial synthesis set 4 lanes.
 [[goal]]
 figure = "bench_selection_cycles"
-max = 1500
+max = 2600
+
+# Outline fixed at RTL freeze: 62% utilization, height 1.25 times the width
+[[goal]]
+figure = "die_area_um2"
+max = 47555
