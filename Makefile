@@ -101,7 +101,7 @@ cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
-final: $(BUILD)/final.gds doc/layout.png
+final: $(BUILD)/final.gds doc/layout.png doc/congestion.png
 
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(LAYOUT) -log $(BUILD)/cts.log flow/clock_tree.tcl > /dev/null || { tail -n 20 $(BUILD)/cts.log; exit 1; }
@@ -136,13 +136,18 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 picture = IMAGE_DEF=$(1) IMAGE_PNG=$(BUILD)/$(notdir $(2)) IMAGE_WIRES=$(3) $(PICTURE) scripts/layout_image.tcl > $(BUILD)/$(basename $(notdir $(2))).log 2>&1 \
           && magick $(BUILD)/$(notdir $(2)) -colors 16 -strip $(2)
 
-images: doc/placement.png doc/layout.png
+images: doc/placement.png doc/layout.png doc/congestion.png
 
 doc/placement.png: $(BUILD)/place.odb scripts/layout_image.tcl
 	$(call picture,$(BUILD)/place.def,$@,0)
 
 doc/layout.png: $(BUILD)/final.odb scripts/layout_image.tcl
 	$(call picture,$(BUILD)/final.def,$@,1)
+
+# The global route's edges over the routing reserve, after its repair
+doc/congestion.png: $(BUILD)/groute.odb scripts/congestion_image.py
+	$(PYTHON_EXE) scripts/congestion_image.py $(BUILD)/groute.def $(BUILD)/reports/groute_congestion.rpt $(BUILD)/congestion.png 480 \
+	  && magick $(BUILD)/congestion.png -colors 16 -strip $@
 
 # ---- Equivalence -------------------------------------------------------------
 # The final netlist, scan chains stitched, against the RTL.
