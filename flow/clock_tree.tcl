@@ -213,6 +213,25 @@ foreach cell [get_fanout -from [get_ports $stream_ready_port] -flat -only_cells]
   }
 }
 
+# Placement leaves these gates by their enable logic, up to 35 um from their
+# registers (run S2), where the gate's long output wire and a buffer at its
+# end made the skid registers the latest clk sinks. Each gate moves to the
+# middle of its registers, so that it drives them over a short net.
+foreach name $stream_gates {
+  set gate [$block findInst $name]
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  $gate setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+detailed_placement -max_displacement $detail_max_displacement
+
 # ---- Clock trees -------------------------------------------------------------
 # The builder keeps the planned buffers and builds the trees below the taps,
 # through the head gates' copies, and the hclk tree from its port. The SRAM

@@ -276,6 +276,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ---- Skid register -----------------------------------------------------------
+# The skid register is held to the band centre. Left free, its bits spread
+# over 100 um of the band, the registers behind one stream clock gate lay up
+# to 40 um apart, and the tree builder put two buffer levels below the gate,
+# which made them the latest clk sinks (376.8 ps at SS, run S2).
+set region [odb::dbRegion_create $block skid]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [to_dbu [expr {$middle - $skid_region_width / 2.0}]] [to_dbu $band_bottom] \
+  [to_dbu [expr {$middle + $skid_region_width / 2.0}]] [to_dbu $band_top]
+set group [odb::dbGroup_create $region skid]
+foreach inst [$block getInsts] {
+  if {[string first $skid_instances [$inst getName]] == 0} {
+    $group addInst $inst
+  }
+}
+if {[llength [$group getInsts]] == 0} {
+  error "floorplan: no cells match $skid_instances"
+}
+
 # ---- Keep-outs and channels --------------------------------------------------
 # A hard halo keeps rows off every macro edge. In front of each pin edge a
 # channel holds cells at low density, which leaves room for hold buffers on the
