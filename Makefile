@@ -316,7 +316,8 @@ bench:
 # order, all from the routed layout. Each corner is a session of its own and
 # its own target, so the corners can run side by side; the SS session also
 # writes the abstract, the netlist and the constraints.
-.PHONY: views liberty_SS liberty_TT liberty_FF check_liberty check_liberty_fails
+.PHONY: views liberty_SS liberty_TT liberty_FF check_liberty check_liberty_fails check_abstract \
+        check_abstract_pairs_fails check_abstract_fails release_views
 
 VIEWS        := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
@@ -328,7 +329,7 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(addp
 
 liberty_SS liberty_TT liberty_FF: liberty_%: $(VIEWS)/$(DESIGN)_%.lib
 
-$(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc &: $(view_inputs)
+$(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc &: $(view_inputs) scripts/write_abstract.tcl
 	$(call write_views,SS)
 
 $(VIEWS)/$(DESIGN)_TT.lib $(VIEWS)/$(DESIGN)_FF.lib: $(VIEWS)/$(DESIGN)_%.lib: $(view_inputs)
@@ -360,20 +361,71 @@ check_liberty_fails: $(VIEWS)/$(DESIGN)_TT.lib
 	   && grep -q '^FAIL TT/setup/hsel/hclk ' $(VIEWS)/check_liberty_shifted.log \
 	   && grep -q '^LIBERTY CHECK TT FAIL' $(VIEWS)/check_liberty_shifted.log
 
+# The abstract held to the pin sides and west/east pairs of the floorplan
+# check, with its supply pins and obstructions. The check must also fail on
+# a copy with one east pin moved by 1 um, at that pin and its old place
+# alone, and on a copy with V5 unobstructed, the M9 straps of VSS on M7 and
+# hsel on M6.
+check_abstract: $(VIEWS)/$(DESIGN).lef
+	@$(LAYOUT) scripts/check_abstract.tcl > $(VIEWS)/check_abstract.log 2>&1; \
+	 status=$$?; grep -E '^(PASS|FAIL|ABSTRACT) ' $(VIEWS)/check_abstract.log; \
+	 test $$status -eq 0 && grep -q '^ABSTRACT CHECK PASS' $(VIEWS)/check_abstract.log
+
+move_east_pin = s/(PIN ld_out_data\[100\]\n(?:(?!END ld_out_data).)*?RECT )(\S+) (\S+) (\S+) (\S+)/ \
+                $$1 . join(" ", $$2, $$3 + 1, $$4, $$5 + 1)/se or die "pin ld_out_data[100] not found\n"
+
+check_abstract_pairs_fails: $(VIEWS)/$(DESIGN).lef
+	@perl -0777 -pe '$(move_east_pin)' $< > $(VIEWS)/$(DESIGN)_moved_pin.lef
+	@CHECK_LEF=$(VIEWS)/$(DESIGN)_moved_pin.lef $(LAYOUT) scripts/check_abstract.tcl > $(VIEWS)/check_abstract_moved_pin.log 2>&1; \
+	 status=$$?; grep -E '^(FAIL|ABSTRACT) ' $(VIEWS)/check_abstract_moved_pin.log; \
+	 test $$status -eq 1 && test $$(grep -c '^FAIL ' $(VIEWS)/check_abstract_moved_pin.log) -eq 3 \
+	   && grep -q '^FAIL pins/pairs .*; ld_in_data\[100\] (M[46], [0-9.]*) and ld_out_data\[100\] (M[46], [0-9.]*)$$' $(VIEWS)/check_abstract_moved_pin.log \
+	   && grep -q '^FAIL abstract/clearance .*; ld_out_data\[100\] on M[46]$$' $(VIEWS)/check_abstract_moved_pin.log \
+	   && grep -q '^FAIL abstract/cover .*; M[46] uncovered at ([0-9. ]*)$$' $(VIEWS)/check_abstract_moved_pin.log \
+	   && grep -q '^ABSTRACT CHECK FAIL' $(VIEWS)/check_abstract_moved_pin.log
+
+break_abstract = s/\n    LAYER V5 ;\n      RECT [^\n]*;// or die "V5 obstruction not found\n"; \
+                 s/(PIN VSS\n(?:(?!END VSS).)*?LAYER )M9/$${1}M7/s or die "M9 straps of VSS not found\n"; \
+                 s/(PIN hsel\n(?:(?!END hsel).)*?LAYER )M5/$${1}M6/s or die "pin hsel not found\n"
+
+check_abstract_fails: $(VIEWS)/$(DESIGN).lef
+	@perl -0777 -pe '$(break_abstract)' $< > $(VIEWS)/$(DESIGN)_broken.lef
+	@CHECK_LEF=$(VIEWS)/$(DESIGN)_broken.lef $(LAYOUT) scripts/check_abstract.tcl > $(VIEWS)/check_abstract_broken.log 2>&1; \
+	 status=$$?; grep -E '^(FAIL|ABSTRACT) ' $(VIEWS)/check_abstract_broken.log; \
+	 test $$status -eq 1 && test $$(grep -c '^FAIL ' $(VIEWS)/check_abstract_broken.log) -eq 5 \
+	   && grep -q '^FAIL pins/sides .*; hsel on M6 at the north edge' $(VIEWS)/check_abstract_broken.log \
+	   && grep -q '^FAIL abstract/supply .*; VSS GROUND on M7/M8$$' $(VIEWS)/check_abstract_broken.log \
+	   && grep -q '^FAIL abstract/layers .*; no obstruction on V5$$' $(VIEWS)/check_abstract_broken.log \
+	   && grep -q '^FAIL abstract/clearance .*; VSS on M7, hsel on M6$$' $(VIEWS)/check_abstract_broken.log \
+	   && grep -q '^FAIL abstract/cover .*; M5 uncovered at ([0-9. ]*), M9 uncovered at .* more places$$' $(VIEWS)/check_abstract_broken.log \
+	   && grep -q '^ABSTRACT CHECK FAIL' $(VIEWS)/check_abstract_broken.log
+
+# ---- Release views -----------------------------------------------------------
+# The chip team takes the Liberty models, the abstract and the pin order from
+# views/, where they are committed; sign-off holds them equal to the ones
+# just built.
+RELEASE_FILES := $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN).lef $(DESIGN)_pins.csv
+
+release_views: $(addprefix $(VIEWS)/,$(RELEASE_FILES))
+	@mkdir -p views
+	cp $^ views/
+
 # ---- Continuous integration --------------------------------------------------
 # The model, the bench with its mutants, the flow through routing and its
-# checks, the hand-off views and their Liberty check, the early sign-off on
-# the placed layout, and the equivalence of the final netlist with the RTL.
+# checks, the hand-off views with their Liberty and abstract checks, the
+# early sign-off on the placed layout, and the equivalence of the final
+# netlist with the RTL.
 ci: model_check bench $(BUILD)/final.gds check_routed check_routed_fails check_floorplan \
     check_floorplan_fails vt_share vt_share_fails check_abutted_path check_abutted_path_fails \
     check_clock_latency check_clock_latency_fails scan_shift scan_shift_fails reset_xcheck reset_xcheck_fails idle_power idle_power_fails \
-    check_liberty check_liberty_fails early equivalence fold_gate_copies_fails
+    check_liberty check_liberty_fails check_abstract check_abstract_pairs_fails check_abstract_fails early equivalence \
+    fold_gate_copies_fails
 
 # ---- Sign-off ----------------------------------------------------------------
 # The whole sign-off, then the project's own checks; every one runs, and the
 # target fails if any of them fails.
 OWN_CHECKS = check_routed check_floorplan vt_share check_clock_latency check_abutted_path scan_shift \
-             reset_xcheck idle_power check_liberty
+             reset_xcheck idle_power check_liberty check_abstract
 
 # Four cores keep the whole run within the machine's 48 GB.
 SIGNOFF_CORES ?= 4

@@ -31,7 +31,7 @@ reset and scan pins east of it, with clk and hclk in the middle.
 2 Power
 =======
 
-The supply pins are the M9 straps of VDD and VSS. Signals use M1 to M7, so
+The supply pins are the M8 and M9 straps of VDD and VSS. Signals use M1 to M7, so
 M8 and M9 above the macro carry only its own grid, and the chip grid
 connects to the M9 straps. The static drop of the macro's own grid is 1.99%
 on VDD and 1.36% on VSS (run R11, with the supplies at the M9 pins), within
@@ -85,8 +85,8 @@ File                           Contents
 ============================== ==============================================
 final.gds (build folder)       layout, with the kit's cells merged; the SRAM
                                abstracts stay empty
-hornpipe_mus.lef               abstract: pins on M4, M5 and M6, supply pins
-                               on M8 and M9
+hornpipe_mus.lef               abstract: signal pins on M4, M5 and M6,
+                               supply pins on M8 and M9, obstructions
 hornpipe_mus_SS.lib, _TT, _FF  timing models at the three corners
 hornpipe_mus_SS_insertion.rpt  insertion delay of each clock at SS (and _TT,
                                _FF)
@@ -103,3 +103,57 @@ leave out the macro's own exceptions with -through or -to, which are its
 internal clock crossings, and their minimum pulse widths were not
 compared. The SRAMs have typical views only, so the SS and FF models are
 estimates where a path touches an SRAM.
+
+5.1 Abstract view
+-----------------
+
+The abstract holds every pin with its own shapes and obstructs each layer
+that the layout uses over the whole die, apart from the pins. Around each
+pin the obstruction of its layer stands back by the spacing that the
+layer's rules give for the pin's width, and for a signal pin this
+clearance runs out to the die edge, so a wire from outside the edge
+reaches the pin. The layers are given in the table below.
+
+=============== =============================== =============================
+Layers          Pins                            Obstruction
+=============== =============================== =============================
+M1 to M3, M7    none                            whole die
+M4 and M6       west and east stream pins       whole die less 0.024 um (M4)
+                                                and 0.032 um (M6) around each
+                                                pin and out to the edge
+M5              north and south pins            whole die less 0.024 um
+                                                around each pin and out to
+                                                the edge
+M8              VDD and VSS straps (0.24 um)    whole die less 0.040 um
+                                                around each strap
+M9              VDD and VSS straps (1.6 um)     whole die less 1.0 um around
+                                                each strap
+V1 to V8        none                            whole die
+Vt implants     none                            whole die
+=============== =============================== =============================
+
+A router takes an obstruction for wide metal, which on M4 to M6 needs
+0.072 um from the wire on a pin. The obstructions of the pin layers
+therefore carry the layer's minimum width as their design-rule width
+(DESIGNRULEWIDTH), since the macro's own wires at its edge are of that
+width.
+
+``make check_abstract`` reads the LEF back and holds its signal pins to
+the sides, layers and west/east pairs of the floorplan check, with the
+same procedures. It also checks that VDD and VSS lie on M8 and M9 alone,
+that every routing and cut layer from M1 to M9 is obstructed, that no
+obstruction reaches into the clearance of a pin, and that obstructions and
+clearances together cover the die on every obstructed layer.
+``make check_abstract_pairs_fails`` shows the check failing on a copy with
+one east pin moved by 1 um, and ``make check_abstract_fails`` on a copy
+with V5 unobstructed, the M9 straps of VSS moved to M7 and hsel moved to
+M6.
+
+5.2 Released views
+------------------
+
+The three Liberty models, the abstract and the pin order are committed in
+views/ for the chip team, copied there by ``make release_views`` from the
+views of the final layout. Sign-off compares each committed view with the
+one just built, and fails on any difference beyond 1% or 0.5 ps in a
+Liberty figure, so the committed views cannot drift from the layout.

@@ -7,6 +7,7 @@
 # also its channel density and scan chains.
 
 source flow/settings.tcl
+source scripts/pin_rules.tcl
 
 set def   [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/place.def"}]
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
@@ -323,22 +324,6 @@ proc pin_place {bterm} {
   return {}
 }
 
-proc edge_of {x y} {
-  global die_x1 die_y1 die_x2 die_y2
-  set gaps [list [expr {$x - $die_x1}] west [expr {$die_x2 - $x}] east [expr {$y - $die_y1}] south [expr {$die_y2 - $y}] north]
-  return [lindex [lsort -real -stride 2 -index 0 $gaps] 1]
-}
-
-proc matches_any {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set north_ports {hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready hreadyout hresp hrdata*}
 set bad {}
 set placed {}
 foreach bterm [$block getBTerms] {
@@ -354,16 +339,7 @@ foreach bterm [$block getBTerms] {
   lassign $place layer x y
   dict set placed $name $place
   set edge [edge_of $x $y]
-  if {[string match ld_in_* $name]} {
-    set want {west stream}
-  } elseif {[string match ld_out_* $name]} {
-    set want {east stream}
-  } elseif {[matches_any $name $north_ports]} {
-    set want {north edge}
-  } else {
-    set want {south edge}
-  }
-  lassign $want side kind
+  lassign [pin_side $name] side kind
   if {$edge ne $side} {
     lappend bad "$name on the $edge edge"
   } elseif {$kind eq "stream" && ($layer ni $stream_layers || $y < $south_top || $y > $north_bottom)} {
@@ -374,24 +350,7 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {[llength $bad] == 0}] pins/sides "west and east in the band on [join $stream_layers /], north and south on $edge_layer; [join [lrange $bad 0 5] {, }]"
 
-set bad {}
-set pairs 0
-dict for {name place} $placed {
-  if {![string match ld_in_* $name]} {
-    continue
-  }
-  set partner [string map {ld_in_ ld_out_} $name]
-  if {![dict exists $placed $partner]} {
-    lappend bad "$name has no partner"
-    continue
-  }
-  lassign $place layer x y
-  lassign [dict get $placed $partner] partner_layer partner_x partner_y
-  if {$layer ne $partner_layer || abs($y - $partner_y) > 1e-3} {
-    lappend bad "$name ($layer, $y) and $partner ($partner_layer, $partner_y)"
-  }
-  incr pairs
-}
+lassign [pin_pair_faults $placed] pairs bad
 verdict [expr {[llength $bad] == 0 && $pairs > 0}] pins/pairs "$pairs west/east pairs at the same offset and layer; [join [lrange $bad 0 5] {, }]"
 
 set bad {}

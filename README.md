@@ -57,10 +57,10 @@ tests/cases/), the RTL of all five units at full size and its freeze, the
 top-level testbench with eleven runs (tb/), constraints for both modes, the
 flow through synthesis, floorplan, scan, placement, the planned trunk and
 H-tree, routing, an ECO round, GDS and the hand-off views, and the
-project's own checks (floorplan and pin pairing, routed layout, threshold
-share, clock latency, abutted path, scan shift, reset, idle power, Liberty
-accuracy), each seen to fail on a bad input. The macro is one flat level,
-so flat timing across a hierarchy does not apply to it.
+project's own checks (floorplan and pin pairing, abstract, routed layout,
+threshold share, clock latency, abutted path, scan shift, reset, idle
+power, Liberty accuracy), each seen to fail on a bad input. The macro is
+one flat level, so flat timing across a hierarchy does not apply to it.
 
 Open: no whole sign-off run has been made against the present limits,
 which hold the 4-lane throughput goal (at most 2,600 cycles, 2,150
@@ -104,7 +104,8 @@ results go to build/, which starts empty.
 | tests/cases/ | generated job cases and hand-written bad inputs |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | one script per layout stage, the hand-off views and the flow settings |
-| scripts/ | own checks, gate copy folding, pin order, GDS merge and pictures |
+| scripts/ | own checks, gate copy folding, abstract and pin order writers, GDS merge and pictures |
 | tools/ | tool names, command lines, synthesis script |
 | signoff/ | sign-off configuration, locked limits, pending list |
+| views/ | released Liberty models, abstract and pin order, written by `make release_views` |
 | runs/ | run table, run records and the sign-off record |
