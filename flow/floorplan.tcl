@@ -277,14 +277,17 @@ foreach inst [$block getInsts] {
 }
 
 # ---- Skid register -----------------------------------------------------------
-# The skid register is held to the band centre. Left free, its bits spread
-# over 100 um of the band, the registers behind one stream clock gate lay up
-# to 40 um apart, and the tree builder put two buffer levels below the gate,
-# which made them the latest clk sinks (376.8 ps at SS, run S2).
+# The skid register is held to a square at the band centre. Left free, its
+# bits spread over 100 um of the band, the registers behind one stream clock
+# gate lay up to 40 um apart, and the tree builder put two buffer levels
+# below the gate, which made them the latest clk sinks (376.8 ps at SS, run
+# S2). The placer keeps other cells out of the square, so it is sized for the
+# skid register alone (244 um2 of cells).
 set region [odb::dbRegion_create $block skid]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [to_dbu [expr {$middle - $skid_region_width / 2.0}]] [to_dbu $band_bottom] \
-  [to_dbu [expr {$middle + $skid_region_width / 2.0}]] [to_dbu $band_top]
+odb::dbBox_create $region \
+  [to_dbu [expr {$middle - $skid_region_size / 2.0}]] [to_dbu [expr {$band_center - $skid_region_size / 2.0}]] \
+  [to_dbu [expr {$middle + $skid_region_size / 2.0}]] [to_dbu [expr {$band_center + $skid_region_size / 2.0}]]
 set group [odb::dbGroup_create $region skid]
 foreach inst [$block getInsts] {
   if {[string first $skid_instances [$inst getName]] == 0} {

@@ -95,7 +95,7 @@ set lane_instances       {u_compute_core.g_lane[LANE].}
 set bank_instances       {g_bank[BANK].}
 set lane_region_reach    5.4
 set skid_instances       u_load_port.u_skid.
-set skid_region_width    50.0
+set skid_region_size     24.0
 
 # Power grid: M1/M2 rails, M8/M9 straps, stacked vias from the M2 rails to
 # every M9 strap. The M9 pitch sets the length of rail between feeds. The M9
