@@ -13,7 +13,7 @@ export BUILD RTL_FILES
 .PHONY: all synth floorplan scan gplace stitch place cts groute route eco final images early equivalence fold_gate_copies_fails \
         check_floorplan check_floorplan_fails check_routed check_routed_fails vt_share vt_share_fails \
         model_check bench ci signoff check_clock_latency check_clock_latency_fails \
-        check_abutted_path check_abutted_path_fails scan_shift scan_shift_fails reset_xcheck \
+        check_abutted_path check_abutted_path_fails scan_shift scan_shift_fails reset_xcheck check_clock_latency_signoff \
         reset_xcheck_fails idle_power idle_power_fails tool_versions clean FORCE
 .DELETE_ON_ERROR:
 SHELL := /bin/bash
@@ -203,6 +203,12 @@ check_routed_fails: $(BUILD)/place.odb
 # limit of 200 ps.
 check_clock_latency: $(BUILD)/final.odb
 	$(LAYOUT) scripts/check_clock_latency.tcl | grep -E '^(PASS|FAIL|CLOCK|  )'; test $${PIPESTATUS[0]} -eq 0
+
+# The same on the sign-off extraction at SS, after a whole sign-off run
+SIGNOFF_SPEF ?= build/signoff/$(DESIGN)/parasitics/SS.spef
+
+check_clock_latency_signoff: $(BUILD)/final.odb
+	CHECK_SPEF=$(SIGNOFF_SPEF) $(LAYOUT) scripts/check_clock_latency.tcl | grep -E '^(PASS|FAIL|CLOCK|  )'; test $${PIPESTATUS[0]} -eq 0
 
 check_clock_latency_fails: $(BUILD)/final.odb
 	@CHECK_LATENCY_LIMIT=200 $(LAYOUT) scripts/check_clock_latency.tcl > $(BUILD)/check_latency_limit.log 2>&1; \
@@ -424,7 +430,7 @@ ci: model_check bench $(BUILD)/final.gds check_routed check_routed_fails check_f
 # ---- Sign-off ----------------------------------------------------------------
 # The whole sign-off, then the project's own checks; every one runs, and the
 # target fails if any of them fails.
-OWN_CHECKS = check_routed check_floorplan vt_share check_clock_latency check_abutted_path scan_shift \
+OWN_CHECKS = check_routed check_floorplan vt_share check_clock_latency check_clock_latency_signoff check_abutted_path scan_shift \
              reset_xcheck idle_power check_liberty check_abstract
 
 # Four cores keep the whole run within the machine's 48 GB.

@@ -26,14 +26,17 @@ proc finish_check {title} {
 
 # A routed checkpoint with its extracted parasitics at both corners; needs
 # flow/common.tcl.
+# CHECK_SPEF names other parasitics of the same layout, such as those of the
+# sign-off extraction.
 proc open_routed_checkpoint {stage} {
   global build
   open_checkpoint $stage
-  if {[file exists $build/$stage.spef]} {
+  set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$build/$stage.spef"}]
+  if {[file exists $spef]} {
     foreach corner {slow fast} {
-      read_spef -corner $corner $build/$stage.spef
+      read_spef -corner $corner $spef
     }
   } else {
-    verdict parasitics 0 "no parasitics in $build/$stage.spef"
+    verdict parasitics 0 "no parasitics in $spef"
   }
 }
