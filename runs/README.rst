@@ -41,4 +41,14 @@ R11  688dafb    4       clock tree   2.3      0         10.0   n/a      n/a     
 R11  688dafb    4       global route 12.6     0         10.1   1,104    n/a       29,749       planned_clock_tree.rst
 R11  688dafb    4       final        15.7     0         13.9   n/a      0         29,924       planned_clock_tree.rst
 S2   cecfd12    4       sign-off     14.0     n/a       13.4   n/a      0         29,924       signoff_2.rst
+T1   a455541+   4       global route 2.0      0         10.2   708      n/a       29,681       skid_square.rst
+T2   a455541+   4       final        8.6      0         10.8   1,060    0         29,875       skid_square.rst
+T3   a455541+   4       final        -21.3    -168.4    11.1   n/a      0         29,947       skid_square.rst
+T4   a455541+   4       final        4.1      0         8.5    1,153    0         30,269       skid_square.rst
+T5   a455541+   4       final        6.3      0         7.4    1,403    0         29,863       skid_square.rst
+T6   a455541+   4       global route -30.3    -237.6    10.1   994      n/a       29,774       skid_square.rst
+R12  54eb1c9    4       placement    7.1      0         -8.6   n/a      n/a       28,961       skid_square.rst
+R12  54eb1c9    4       clock tree   0.6      0         10.0   n/a      n/a       29,455       skid_square.rst
+R12  54eb1c9    4       global route 6.1      0         10.1   639      n/a       29,701       skid_square.rst
+R12  54eb1c9    4       final        17.8     0         9.9    n/a      0         29,877       skid_square.rst
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================
