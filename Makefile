@@ -346,8 +346,10 @@ $(VIEWS)/$(DESIGN)_pins.csv: $(BUILD)/final.odb scripts/pin_order.py
 	python3 scripts/pin_order.py $(BUILD)/final.def $@
 
 # Every arc of the three models against flat timing of the routed macro at
-# its corner; the check must also fail on one arc, and on no other, in a copy
-# of the TT model with the setup of hsel raised by 50 ps.
+# its corner, over the port range of the integration notes. The check must
+# also fail on exactly one item in each of two broken copies of the TT model:
+# the setup of hsel raised by 50 ps, and the early rise transition of
+# res_valid scaled by 1.25.
 check_liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 	@status=0; for corner in $(VIEW_CORNERS); do \
 	   CHECK_CORNER=$$corner $(LAYOUT) scripts/check_liberty.tcl > $(VIEWS)/check_liberty_$$corner.log 2>&1 || status=1; \
@@ -359,13 +361,22 @@ shift_hsel_setup = s/(pin\("hsel"\) \{(?:(?!pin\().)*?timing_type : setup_rising
                    my ($$head, $$table) = ($$1, $$2); $$table =~ s{(-?\d+(?:\.\d+)?)}{$$1 + 50}ge; $$head . $$table/se \
                    or die "setup arc of hsel not found\n"
 
+scale_res_valid_transition = s/(pin\("res_valid"\) \{(?:(?!pin\().)*?sdf_cond[^;]*;(?:(?!timing\(\)).)*?rise_transition\(\w+\) \{\s*values\()([^)]*)/ \
+                             my ($$head, $$table) = ($$1, $$2); $$table =~ s{(-?\d+(?:\.\d+)?)}{$$1 * 1.25}ge; $$head . $$table/se \
+                             or die "early rise transition of res_valid not found\n"
+
+# The arguments are the copy's name, the edit and the one item that must fail.
+broken_liberty = perl -0777 -pe '$(2)' $(VIEWS)/$(DESIGN)_TT.lib > $(VIEWS)/$(DESIGN)_TT_$(1).lib && \
+                 { CHECK_CORNER=TT CHECK_LIBERTY=$(VIEWS)/$(DESIGN)_TT_$(1).lib $(LAYOUT) scripts/check_liberty.tcl \
+                     > $(VIEWS)/check_liberty_$(1).log 2>&1; \
+                   status=$$?; grep -E '^(FAIL|LIBERTY) ' $(VIEWS)/check_liberty_$(1).log; \
+                   test $$status -eq 1 && test $$(grep -c '^FAIL ' $(VIEWS)/check_liberty_$(1).log) -eq 1 \
+                     && grep -q '^FAIL $(3) ' $(VIEWS)/check_liberty_$(1).log \
+                     && grep -q '^LIBERTY CHECK TT FAIL' $(VIEWS)/check_liberty_$(1).log; }
+
 check_liberty_fails: $(VIEWS)/$(DESIGN)_TT.lib
-	@perl -0777 -pe '$(shift_hsel_setup)' $< > $(VIEWS)/$(DESIGN)_TT_shifted.lib
-	@CHECK_CORNER=TT CHECK_LIBERTY=$(VIEWS)/$(DESIGN)_TT_shifted.lib $(LAYOUT) scripts/check_liberty.tcl > $(VIEWS)/check_liberty_shifted.log 2>&1; \
-	 status=$$?; grep -E '^(FAIL|LIBERTY) ' $(VIEWS)/check_liberty_shifted.log; \
-	 test $$status -eq 1 && test $$(grep -c '^FAIL ' $(VIEWS)/check_liberty_shifted.log) -eq 1 \
-	   && grep -q '^FAIL TT/setup/hsel/hclk ' $(VIEWS)/check_liberty_shifted.log \
-	   && grep -q '^LIBERTY CHECK TT FAIL' $(VIEWS)/check_liberty_shifted.log
+	@$(call broken_liberty,shifted,$(shift_hsel_setup),TT/setup/hsel/hclk)
+	@$(call broken_liberty,scaled,$(scale_res_valid_transition),TT/transition_min/res_valid/clk)
 
 # The abstract held to the pin sides and west/east pairs of the floorplan
 # check, with its supply pins and obstructions. The check must also fail on

@@ -97,11 +97,10 @@ hornpipe_mus_pins.csv          pin order: name, direction, edge, layer and
                                offset along the edge
 ============================== ==============================================
 
-Every arc of the three models lies within 2.0 ps of flat timing of the
-routed macro at its corner (``make check_liberty``, run R11). The models
-leave out the macro's own exceptions with -through or -to, which are its
-internal clock crossings, and their minimum pulse widths were not
-compared. The SRAMs have typical views only, so the SS and FF models are
+Every arc of the three models is held to flat timing of the routed macro
+at its corner over the port range of section 5.3. The models leave out the
+macro's own exceptions with -through or -to, which are its internal clock
+crossings. The SRAMs have typical views only, so the SS and FF models are
 estimates where a path touches an SRAM.
 
 5.1 Abstract view
@@ -157,3 +156,69 @@ views/ for the chip team, copied there by ``make release_views`` from the
 views of the final layout. Sign-off compares each committed view with the
 one just built, and fails on any difference beyond 1% or 0.5 ps in a
 Liberty figure, so the committed views cannot drift from the layout.
+
+5.3 Port range of the timing models
+-----------------------------------
+
+A west or east pin is driven by, or drives, the output stage or input pin
+of the abutted instance. The pins touch when the instances abut, and up to
+50 um of M4 or M6 is allowed between them. The north and south pins are
+reached by the chip's buffers over longer wires, and clk and hclk by the
+chip's clock tree. The signal layers add about 0.18 fF/um, so 50 um of wire
+adds 9 fF and 200 um adds 36 fF. The macro's input pins are up to 16.8 fF
+(ld_in_data at SS). Into such a load the neighbor's ld_out_* stage gives
+up to 113 ps of transition at SS with no wire and 170 ps with 50 um, and
+the kit's BUFx4, the driver that the macro's own constraints assume, gives
+about 185 ps into 50 fF.
+
+The ranges that the chip is expected to present are given in the table
+below.
+
+====================== ================================= ============ ==========
+Pins                   Neighbor                          Input        Load
+                                                         transition   outside
+                                                         (ps)         (fF)
+====================== ================================= ============ ==========
+ld_in_*, ld_out_ready  abutted instance, up to 50 um     5 to 170
+ld_out_*, ld_in_ready  abutted instance, up to 50 um                  1 to 26
+h* (north)             chip AHB fabric buffers           5 to 200     1 to 30
+res_*, scan_*, resets  chip buffers                      5 to 200     1 to 30
+clk, hclk              chip clock tree                   5 to 100
+====================== ================================= ============ ==========
+
+The north and south outputs reach their 320 ps transition limit at about
+30 fF at SS (hrdata and res_data), so the chip's first buffer must stand
+within about 100 um of those pins.
+
+``make check_liberty`` holds every port at every corner to one range that
+covers the table, 5 to 200 ps at every input and 1 to 60 fF outside every
+output. Each arc of the model is read at every index point of its tables
+inside that range and at the range's ends, and must lie within the
+specification's 5% or 10 ps of flat timing. Clock to output delays and
+output transitions are compared at each pair of clock transition and load,
+setup and hold at each pair of clock and data transition, and the clock
+tree delays, minimum pulse widths and minimum periods at each clock
+transition.
+
+The differences at the point nearest the limit, for each kind of arc, are
+given in the table below (``make check_liberty`` on the layout of run
+R12).
+
+======================== ======== ======== ========
+Arcs                     SS (ps)  TT (ps)  FF (ps)
+======================== ======== ======== ========
+Setup                    7.1      7.1      7.1
+Hold                     0.9      0.7      0.8
+Clock to output, late    0.4      0.2      0.1
+Clock to output, early   0.5      0.2      0.2
+Output transition        0.7      0.6      0.5
+Clock tree               0.0      0.0      0.0
+Minimum pulse width      0.0      0.0      0.0
+Minimum period           0.0      0.0      0.0
+======================== ======== ======== ========
+
+The largest difference is the setup of hwdata[29] with 200 ps at its own
+pin, where the model interpolates between index points of 160 ps and about
+300 ps. The model has no combinational arcs,
+because no input reaches an output without a register, and the check fails
+on any such path.

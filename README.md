@@ -45,7 +45,7 @@ with 5% OCV and the specification's uncertainty. The records are in runs/.
 | Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | closed |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 | closed |
 | Equivalence | final netlist equal to the RTL | proved with the clock gate copies folded into their gates (make equivalence); S2 equiv and rtl pass | closed |
-| Liberty accuracy | each arc within 5% or 10 ps of flat STA | R11: within 2.0 ps at SS, TT and FF (scripts/check_liberty.tcl) | closed |
+| Liberty accuracy | each arc within 5% or 10 ps of flat STA | R12: within 7.1 ps at SS, TT and FF, over 5 to 200 ps at the inputs and 1 to 60 fF at the outputs (scripts/check_liberty.tcl) | closed |
 | Pin pairing | every west pin paired on the east | 261 pairs at the same offset and layer (scripts/check_floorplan.tcl) | closed |
 | Hand-off views | GDS, LEF, Liberty at SS, TT, FF, pin order | built by `make final views` (doc/integration.rst) | closed |
 
