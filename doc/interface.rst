@@ -125,6 +125,24 @@ while both Gram buffers are busy waits until one is released), during a core
 reset, and after a core reset until ENABLE and CARRIER have been copied into
 the core. A stall holds every beat behind it, forwarded ones too.
 
+3.4 Gram buffer full
+--------------------
+
+A Gram buffer reads full in STATUS (GRAM0 or GRAM1 = 2) once its frame has
+been committed and every word of the frame has been written into the Gram
+macros. The last words pass the mirror assembly, a write queue and the
+bank's write register, so the buffer reads full from the fifth rising clk
+edge after the edge that takes the 260th beat at the west port, and never
+earlier. This holds while no job runs and the east port does not stall,
+whether or not the stream paused ahead of the 260th beat. A job that waits
+only for that buffer therefore sends its header the same number of cycles
+after the 260th beat in either case.
+
+While a job runs, each lane read that holds back one of the last words at
+its bank delays the full state by one cycle. A forwarded beat stalled at the
+east port holds the 260th beat in the input register, and delays the full
+state by as long.
+
 4 Result stream
 ===============
 
@@ -198,6 +216,23 @@ then cross into the core by a request and acknowledge handshake, with wait
 states meanwhile. A byte or halfword write to the weight memory is merged
 into its 64-bit word by a read-modify-write in the core.
 
+The wait states of a read of core state or of the weight memory that finds
+the write FIFO empty are given in the table below. A job start copies the
+job's weights and parameters in 21 clk cycles, and a read that meets the
+copy waits for its end.
+
+=============================================== ============================
+Read that finds the write FIFO empty            Wait states
+=============================================== ============================
+No weight copy during the read                  at most 9
+A job start's weight copy during the read       at most 17
+=============================================== ============================
+
+At the specified clock periods the testbench's ahb run measures 6 to 8 wait
+states for the handshake (two synchronizer stages each way and the core's
+reply), 8 only for the weight memory, so the first limit leaves one wait
+state of margin. The copy (19.1 ns) adds at most 8 wait states.
+
 5.2 Core ready flag
 -------------------
 
@@ -234,11 +269,11 @@ Offset   Name            Access Domain   Fields
 ======== =============== ====== ======== =====================================================
 
 GRAM0 and GRAM1 code a Gram buffer's state: 0 empty, 1 filling, 2 full,
-3 discarded. RESULT_PENDING has one bit for each result buffer that holds a
-packet not yet sent. NEXT_BUFFER is the buffer of the next job. Every other
-offset is unmapped, and an access to it ends with ERROR. A write to a
-read-only register ends with ERROR and changes nothing. Reserved bits read
-as 0.
+3 discarded, and section 3.4 gives when a buffer reads full. RESULT_PENDING
+has one bit for each result buffer that holds a packet not yet sent.
+NEXT_BUFFER is the buffer of the next job. Every other offset is unmapped,
+and an access to it ends with ERROR. A write to a read-only register ends
+with ERROR and changes nothing. Reserved bits read as 0.
 
 A READY flag is set by a write and cleared by the core when a job has copied
 that buffer's weights and parameters, or by a reset. The copy takes a few

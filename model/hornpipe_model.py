@@ -23,6 +23,16 @@ STOP_NAMES = {
     STOP_FRAME_ERROR: "FRAME_ERROR",
 }
 
+# Port timing, in clk edges and hclk wait states (interface specification,
+# sections 3.4 and 5.1)
+CORE_PERIOD_PS = 909
+FABRIC_PERIOD_PS = 2500
+GRAM_FULL_EDGES = 5
+WEIGHT_COPY_CYCLES = 21
+CORE_READ_WAIT_STATES = 9
+COPY_READ_WAIT_STATES = CORE_READ_WAIT_STATES + math.ceil(
+    WEIGHT_COPY_CYCLES * CORE_PERIOD_PS / FABRIC_PERIOD_PS)
+
 JobResult = namedtuple(
     "JobResult", "users factor_rows reciprocals stop winner_gains residual_history events")
 

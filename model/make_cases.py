@@ -509,6 +509,10 @@ def write_cases(cases, directory=CASES_DIRECTORY):
     write_lines(directory, "results.hex",
                 ["%016x" % word for case in cases for word in result_record(case)])
     write_lines(directory, "gram_words.hex", gram_word_lines(cases[0]))
+    write_lines(directory, "timing.hex",
+                ["%x" % value for value in (model.GRAM_FULL_EDGES,
+                                            model.CORE_READ_WAIT_STATES,
+                                            model.COPY_READ_WAIT_STATES)])
     write_lines(directory, "names.txt",
                 [describe(number, case) for number, case in enumerate(cases)],
                 comment="#")

@@ -197,6 +197,15 @@ class FormatTest(unittest.TestCase):
                          0x89ABCDEF_00111234)
 
 
+class PortTimingTest(unittest.TestCase):
+    def test_copy_read_limit(self):
+        # A read that arrives as the weight copy begins waits out all of it
+        self.assertEqual(model.COPY_READ_WAIT_STATES, 17)
+        self.assertGreaterEqual(
+            (model.COPY_READ_WAIT_STATES - model.CORE_READ_WAIT_STATES) * model.FABRIC_PERIOD_PS,
+            model.WEIGHT_COPY_CYCLES * model.CORE_PERIOD_PS)
+
+
 class CommittedCasesTest(unittest.TestCase):
     def test_cases_match_generator(self):
         with tempfile.TemporaryDirectory() as directory:

@@ -56,6 +56,14 @@ module ahb_master
   int          cycles_out_of_reset = 0;
   bit          quiet = 0;
 
+  // Wait-state limits of a core read that finds the FIFO empty
+  int          read_wait_limit = 0;
+  int          copy_read_wait_limit = 0;
+  bit          copy_possible = 1;
+  int          data_fifo_bound = 0;
+  int          bounded_reads = 0;
+  int          bounded_waits_most = 0;
+
   initial begin
     hsel   = 1'b0;
     haddr  = 12'h0;
@@ -171,6 +179,23 @@ module ahb_master
     completed++;
   endfunction
 
+  // A job start's weight copy can hold a read, so the tighter limit applies only where the run
+  // has ruled out a job start.
+  function automatic void check_read_waits(input ahb_command command);
+    int    limit;
+    string case_text;
+    if (!checking || data_fifo_bound != 0)
+      return;
+    limit = copy_possible ? copy_read_wait_limit : read_wait_limit;
+    case_text = copy_possible ? "" : " with no job start";
+    bounded_reads++;
+    if (data_waits > bounded_waits_most)
+      bounded_waits_most = data_waits;
+    if (data_waits > limit)
+      fail($sformatf("read %h: %0d wait states with the write FIFO empty, limit %0d%s", command.address,
+                     data_waits, limit, case_text));
+  endfunction
+
   // End of a data phase
   function automatic void complete(input bit error_response);
     ahb_command  command;
@@ -193,8 +218,10 @@ module ahb_master
                        hrdata & compare_mask, command.data & compare_mask, compare_mask));
       if (checking && $isunknown(hrdata & compare_mask))
         fail($sformatf("read %h: unknown data %h", command.address, hrdata));
-      if (core_address(command.address))
+      if (core_address(command.address)) begin
+        check_read_waits(command);
         fifo_bound = 0;
+      end
       if ({command.address[11:2], 2'b00} == HOST_STATUS_OFFSET && hrdata[1] === 1'b1)
         fifo_bound = 0;
     end
@@ -270,6 +297,7 @@ module ahb_master
           data_ticket = address_ticket;
           data_valid = 1'b1;
           data_waits = 0;
+          data_fifo_bound = fifo_bound;
           if (is_posted(data_phase)) begin
             fifo_bound++;
             if (no_wait_expected(data_phase))

@@ -225,6 +225,8 @@ module hornpipe_mus_tb;
     $display("summary: %0d clk cycles, %0d beats taken, %0d forwarded, %0d packets, %0d AHB transfers",
              clk_cycle, u_load.accepted, u_east.transferred, u_result.packets, u_ahb.completed);
     $display("summary: %0d posted writes held to zero wait states", u_ahb.posted_zero_wait);
+    $display("summary: %0d core reads with the write FIFO empty, at most %0d wait states", u_ahb.bounded_reads,
+             u_ahb.bounded_waits_most);
     if (total == 0)
       $display("BENCH PASS");
     else
@@ -259,7 +261,9 @@ module hornpipe_mus_tb;
   logic [63:0]  weights [0:MAX_CASES*WEIGHT_WORDS-1];
   logic [63:0]  results [0:MAX_CASES*RECORD_WORDS-1];
   logic [31:0]  count_words [0:0];
+  logic [31:0]  timing_words [0:7];
   int           case_count = 0;
+  int           gram_full_edges = 0;
 
   function automatic logic [63:0] record_word(input int case_index, input int word);
     record_word = results[case_index * RECORD_WORDS + word];
@@ -311,6 +315,16 @@ module hornpipe_mus_tb;
       abort_run("weights.hex does not hold 17 words for each case");
     if (results[case_count * RECORD_WORDS - 1] === MARKER[63:0] || results[case_count * RECORD_WORDS] !== MARKER[63:0])
       abort_run("results.hex does not hold 72 words for each case");
+
+    // Port timing limits
+    for (int i = 0; i < 8; i++)
+      timing_words[i] = MARKER[31:0];
+    $readmemh({cases_directory, "/timing.hex"}, timing_words);
+    if (timing_words[TIMING_WORDS - 1] === MARKER[31:0] || timing_words[TIMING_WORDS] !== MARKER[31:0])
+      abort_run($sformatf("timing.hex does not hold %0d words", TIMING_WORDS));
+    gram_full_edges              = int'(timing_words[0]);
+    u_ahb.read_wait_limit        = int'(timing_words[1]);
+    u_ahb.copy_read_wait_limit   = int'(timing_words[2]);
 
     // Every record must be a well-formed packet
     for (int c = 0; c < case_count; c++) begin
@@ -788,6 +802,75 @@ module hornpipe_mus_tb;
   endtask
 
   // ==========================================================================
+  // Frame end
+  // ==========================================================================
+
+  localparam int GAP_CYCLES = 30;
+
+  // Beats 0 to 258 of a frame, a gap in which the write queues empty, then the 260th beat
+  task automatic queue_gapped_frame(input int case_index, input logic [1:0] carrier);
+    queue_frame(case_index, carrier, 1'b0, 0, FRAME_BEATS - 2);
+    wait_load_empty();
+    repeat (GAP_CYCLES) @(posedge clk);
+    queue_frame(case_index, carrier, 1'b0, FRAME_BEATS - 1, FRAME_BEATS - 1, 1'b0);
+    wait_load_empty();
+  endtask
+
+  // Edges from the one that takes a frame's 260th beat to the header of its one-user job. The
+  // weights are released first, so the job waits for the Gram buffer alone.
+  task automatic frame_end_latency(input int case_index, input logic [1:0] carrier, input bit gap,
+                                   output longint latency);
+    int first;
+    bit buffer;
+    buffer = next_buffer;
+    write_weights(case_index, buffer, 1);
+    release_buffer(buffer);
+    check_register(READY_OFFSET, 32'(1) << buffer);
+    first = u_result.header_cycle.size();
+    expect_result(case_index, 1);
+    if (gap)
+      queue_gapped_frame(case_index, carrier);
+    else begin
+      queue_frame(case_index, carrier, 1'b0);
+      wait_load_empty();
+    end
+    wait_packets(u_result.packets + 1);
+    latency = u_result.header_cycle[first] - u_load.last_accept_cycle;
+  endtask
+
+  // The buffer reads full from a fixed edge after the 260th beat whether or not the stream paused
+  // ahead of that beat. A buffer that reads full before its last words are written starts its job
+  // early after a gap, which only the header time shows.
+  task automatic check_frame_end(input int case_index, input logic [1:0] carrier);
+    longint latency [4];
+    bit     buffer;
+
+    // Each buffer once with and once without the gap
+    for (int job = 0; job < 4; job++) begin
+      bit    gap;
+      string gap_text;
+      gap = (job == 1 || job == 2);
+      gap_text = gap ? ", after a gap" : "";
+      frame_end_latency(case_index, carrier, gap, latency[job]);
+      $display("frame end to header: %0d cycles, buffer %0d%s", latency[job], job % 2, gap_text);
+      if (latency[job] != latency[0])
+        fail($sformatf("frame end to header in buffer %0d: %0d cycles, against %0d with no gap in buffer 0",
+                       job % 2, latency[job], latency[0]));
+    end
+
+    // With no weights released, STATUS read from the fifth edge on shows the buffer full
+    buffer = next_buffer;
+    queue_gapped_frame(case_index, carrier);
+    while (clk_cycle < u_load.last_accept_cycle + gram_full_edges)
+      @(posedge clk);
+    check_register(STATUS_OFFSET, 32'(2) << (2 + 2 * buffer), 32'(3) << (2 + 2 * buffer));
+    write_weights(case_index, buffer, 1);
+    release_buffer(buffer);
+    expect_result(case_index, 1);
+    wait_packets(u_result.packets + 1);
+  endtask
+
+  // ==========================================================================
   // Run: turnaround
   // ==========================================================================
 
@@ -829,6 +912,10 @@ module hornpipe_mus_tb;
     if (largest > 20)
       fail($sformatf("step turnaround %0d cycles, limit 20", largest));
     drain();
+
+    // Frame end with nothing running
+    check_frame_end(full_case, 2'd0);
+    drain();
   endtask
 
   // ==========================================================================
@@ -848,6 +935,9 @@ module hornpipe_mus_tb;
     expect_result(idle_case);
     wait_packets(1);
     drain();
+
+    // No weights are released from here on, so no job starts
+    u_ahb.copy_possible = 1'b0;
 
     // Inputs held still for the window
     u_ahb.quiet = 1'b1;
@@ -1490,6 +1580,9 @@ module hornpipe_mus_tb;
   task automatic run_ahb();
     logic [63:0] value;
     logic [11:0] unmapped [8];
+
+    // No frame is loaded in this run, so no job starts
+    u_ahb.copy_possible = 1'b0;
 
     // Values after reset
     check_register(CTRL_OFFSET, 32'h0);

@@ -46,6 +46,7 @@ package hornpipe_mus_tb_pkg;
   localparam int WEIGHT_WORDS = 17;
   localparam int RECORD_WORDS = 72;
   localparam int MAX_CASES    = 64;
+  localparam int TIMING_WORDS = 3;
 
   typedef struct packed {
     logic        select;
