@@ -14,7 +14,8 @@ export BUILD RTL_FILES
         check_floorplan check_floorplan_fails check_routed check_routed_fails vt_share vt_share_fails \
         model_check bench ci signoff check_clock_latency check_clock_latency_fails \
         check_abutted_path check_abutted_path_fails scan_shift scan_shift_fails reset_xcheck check_clock_latency_signoff \
-        reset_xcheck_fails idle_power idle_power_fails tool_versions clean FORCE
+        reset_xcheck_fails reset_handshake_proof reset_handshake_proof_fails reset_xcheck_netlist \
+        reset_xcheck_netlist_fails idle_power idle_power_fails tool_versions clean FORCE
 .DELETE_ON_ERROR:
 SHELL := /bin/bash
 
@@ -272,6 +273,56 @@ reset_xcheck_fails:
 	 test $$status -eq 1 && grep -q 'rst_n alone: unknown after reset .*: res_last$$' $(BUILD)/reset_fault.log \
 	 && grep -q 'RESET XCHECK FAIL' $(BUILD)/reset_fault.log
 
+# ---- Reset handshake ---------------------------------------------------------
+# From any power-up state, the reset handshake's registers reach one settled
+# state within 14 hclk cycles while both resets are held; the proof must also
+# fail for a bound of 13 cycles.
+HANDSHAKE_PROOF = tb/reset/handshake_settle.sby
+
+reset_handshake_proof:
+	@mkdir -p $(BUILD)
+	@status=0; for task in settle reach; do \
+	   sby -f -d $(BUILD)/handshake_$$task $(HANDSHAKE_PROOF) $$task > $(BUILD)/handshake_$$task.log 2>&1 || status=1; \
+	   grep -E 'DONE|failed assertion|reached cover' $(BUILD)/handshake_$$task.log; \
+	   grep -q 'DONE (PASS, rc=0)' $(BUILD)/handshake_$$task.log || status=1; \
+	 done; \
+	 grep -q 'reached cover statement' $(BUILD)/handshake_reach.log || status=1; \
+	 exit $$status
+
+reset_handshake_proof_fails:
+	@mkdir -p $(BUILD)
+	@sby -f -d $(BUILD)/handshake_early $(HANDSHAKE_PROOF) early > $(BUILD)/handshake_early.log 2>&1; \
+	 status=$$?; grep -E 'DONE|failed assertion' $(BUILD)/handshake_early.log; \
+	 test $$status -ne 0 && grep -q 'DONE (FAIL, rc=2)' $(BUILD)/handshake_early.log \
+	 && grep -q 'failed assertion handshake_settle' $(BUILD)/handshake_early.log
+
+# ---- Reset on the final netlist ----------------------------------------------
+# The final netlist, prepared as for the scan shift, through the same resets.
+# Its handshake registers take their settled values once the power-up reset
+# has lasted the proven bound, and every other register stays unknown until
+# a reset clears it. The check must also fail, on res_last and nothing else,
+# on a copy in which the res_last flop's data input is tied to its own output.
+reset_netlist = python3 scripts/scan_shift_setup.py $(1) $(BUILD)/scan_chains.txt $(2) > $(2)_setup.log \
+                && python3 scripts/reset_netlist_setup.py $(2)/netlist.v tb/reset/handshake_settle.sv $(2)/reset.v >> $(2)_setup.log
+
+reset_xcheck_netlist: reset_handshake_proof $(BUILD)/final.odb
+	@$(call reset_netlist,$(BUILD)/final.v,$(BUILD)/reset_netlist)
+	@$(call RESET_XCHECK_NETLIST,$(BUILD)/reset_netlist/reset.v) > $(BUILD)/reset_xcheck_netlist.log 2>&1; \
+	 status=$$?; grep -E '^before|not watched|: every|unknown after|not idle|RESET XCHECK|ERROR' $(BUILD)/reset_xcheck_netlist.log; \
+	 test $$status -eq 0 && grep -q '^RESET XCHECK PASS' $(BUILD)/reset_xcheck_netlist.log
+
+untie_res_last = s/(\\u_sequencer\.u_result_streamer\.res_last\$$\S*\s+\([^;]*?\.QN\(([^()]*)\)[^;]*?\.D\()[^()]*/$$1$$2/ \
+                 or die "res_last flop not found\n"
+
+reset_xcheck_netlist_fails: $(BUILD)/final.odb
+	@perl -0pe '$(untie_res_last)' $(BUILD)/final.v > $(BUILD)/reset_fault_final.v
+	@$(call reset_netlist,$(BUILD)/reset_fault_final.v,$(BUILD)/reset_netlist_fault)
+	@$(call RESET_XCHECK_NETLIST,$(BUILD)/reset_netlist_fault/reset.v) > $(BUILD)/reset_netlist_fault.log 2>&1; \
+	 status=$$?; grep -E 'unknown after|not idle|RESET XCHECK' $(BUILD)/reset_netlist_fault.log; \
+	 test $$status -eq 1 && test $$(grep -c 'unknown after reset at [0-9]* ps: res_last$$' $(BUILD)/reset_netlist_fault.log) -eq 4 \
+	 && ! grep -q 'not idle' $(BUILD)/reset_netlist_fault.log \
+	 && grep -q 'RESET XCHECK FAIL: 4 steps failed' $(BUILD)/reset_netlist_fault.log
+
 # ---- Idle power --------------------------------------------------------------
 # Standard-cell power at TT in the idle run's window over that in the
 # workload's steady state, against the specification's 15%; the check must
@@ -434,7 +485,8 @@ release_views: $(addprefix $(VIEWS)/,$(RELEASE_FILES))
 # netlist with the RTL.
 ci: model_check bench $(BUILD)/final.gds check_routed check_routed_fails check_floorplan \
     check_floorplan_fails vt_share vt_share_fails check_abutted_path check_abutted_path_fails \
-    check_clock_latency check_clock_latency_fails scan_shift scan_shift_fails reset_xcheck reset_xcheck_fails idle_power idle_power_fails \
+    check_clock_latency check_clock_latency_fails scan_shift scan_shift_fails reset_xcheck reset_xcheck_fails \
+    reset_handshake_proof_fails reset_xcheck_netlist reset_xcheck_netlist_fails idle_power idle_power_fails \
     check_liberty check_liberty_fails check_abstract check_abstract_pairs_fails check_abstract_fails early equivalence \
     fold_gate_copies_fails
 
@@ -442,7 +494,7 @@ ci: model_check bench $(BUILD)/final.gds check_routed check_routed_fails check_f
 # The whole sign-off, then the project's own checks; every one runs, and the
 # target fails if any of them fails.
 OWN_CHECKS = check_routed check_floorplan vt_share check_clock_latency check_clock_latency_signoff check_abutted_path scan_shift \
-             reset_xcheck idle_power check_liberty check_abstract
+             reset_xcheck reset_xcheck_netlist idle_power check_liberty check_abstract
 
 # Four cores keep the whole run within the machine's 48 GB.
 SIGNOFF_CORES ?= 4

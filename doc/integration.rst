@@ -57,7 +57,12 @@ FF      191.6 / 203.7 / 222.6     135.0 / 136.8 / 138.7
 
 rst_n must be held low for at least 5 clk cycles and hresetn for at least
 2 hclk cycles for the port rules of the interface specification, and both
-clocks must run during either reset. The Liberty models time rst_n and
+clocks must run during either reset. At power-up both resets must be low
+together, because a reset of one domain alone leaves the other domain's
+registers as they powered up, and the core leaves its reset only through
+the fabric side of the reset handshake. From any power-up state the
+handshake settles within 14 hclk cycles of both resets being low
+(``make reset_handshake_proof``). The Liberty models time rst_n and
 hresetn into their synchronizers as ordinary inputs, so the chip's
 constraints must bound them as the macro's own constraints do.
 

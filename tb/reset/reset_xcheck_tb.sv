@@ -6,11 +6,13 @@
 
 module reset_xcheck_tb;
 
-  localparam real CLK_PERIOD  = 0.909;
-  localparam real HCLK_PERIOD = 2.5;
-  localparam int  RESET_HCLKS = 8;
-  localparam int  SETTLE      = 20;
-  localparam int  WATCHED     = 200;
+  localparam real CLK_PERIOD     = 0.909;
+  localparam real HCLK_PERIOD    = 2.5;
+  localparam int  RESET_HCLKS    = 8;
+  localparam int  SETTLE_HCLKS   = 14;
+  localparam int  POWER_UP_HCLKS = 16;
+  localparam int  SETTLE         = 20;
+  localparam int  WATCHED        = 200;
 
   // ---- Ports ----------------------------------------------------------------
   logic         clk = 1'b0;
@@ -59,7 +61,11 @@ module reset_xcheck_tb;
   end
 
   // ---- Control outputs ------------------------------------------------------
-  wire [13:0] control = {ld_in_ready, ld_out_valid, res_valid, res_last, hreadyout, hresp, scan_out};
+  // Once the chains are stitched, scan_out shows the last flop of each chain,
+  // which holds data and has no reset, so +stitched leaves it out.
+  bit         stitched     = $test$plusargs("stitched");
+  wire [7:0]  scan_watched = stitched ? 8'b0 : scan_out;
+  wire [13:0] control      = {ld_in_ready, ld_out_valid, res_valid, res_last, hreadyout, hresp, scan_watched};
 
   int errors = 0;
 
@@ -73,7 +79,7 @@ module reset_xcheck_tb;
     if ($isunknown(hreadyout))    names = {names, " hreadyout"};
     if ($isunknown(hresp))        names = {names, " hresp"};
     for (int bit_index = 0; bit_index < 8; bit_index++)
-      if ($isunknown(scan_out[bit_index]))
+      if (!stitched && $isunknown(scan_out[bit_index]))
         names = {names, $sformatf(" scan_out[%0d]", bit_index)};
     return names;
   endfunction
@@ -132,13 +138,35 @@ module reset_xcheck_tb;
     hresetn = 1'b1;
   endtask
 
+  // Both domains are reset first, as at power-up, because a reset of one
+  // domain alone leaves the other domain's registers as they powered up.
+  // From any power-up state, the reset handshake settles within
+  // SETTLE_HCLKS while both resets are held (make reset_handshake_proof).
+  // handshake_settled marks that point for the netlist's handshake models.
+  bit handshake_settled = 1'b0;
+
+  task automatic power_up();
+    @(negedge hclk);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (SETTLE_HCLKS) @(negedge hclk);
+    handshake_settled = 1'b1;
+    repeat (POWER_UP_HCLKS - SETTLE_HCLKS) @(negedge hclk);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+  endtask
+
   // The registers start unknown, so the outputs must be unknown before the
   // first reset, or the run proves nothing.
   initial begin
     #(2 * HCLK_PERIOD);
+    if (stitched)
+      $display("scan_out not watched: the scan chains are stitched");
     $display("before any reset:%s", unknown_names());
     if (!$isunknown(control))
       $fatal(1, "RESET XCHECK FAIL: every control output is known before any reset");
+    power_up();
+    watch("power-up reset");
     apply(1, 0);
     watch("rst_n alone");
     apply(0, 1);

@@ -41,7 +41,7 @@ with 5% OCV and the specification's uncertainty. The records are in runs/.
 | Static IR drop | at most 2.5% per rail | S2: 1.99% VDD, 1.36% VSS | closed |
 | Idle power | at most 15% of full load | R11: 10.9%, 3.87 mW idle over 35.58 mW in the workload's steady state, standard cells at TT (scripts/check_idle_power.tcl) | closed |
 | Scan | 8 chains, full scan | 8 chains stitched; 4,096 bits through every chain in the scan shift simulation | closed |
-| Reset | no control output unknown after reset | four-state reset check passes for each reset alone and both | closed |
+| Reset | no control output unknown after reset | four-state reset check passes on the RTL after a power-up reset, then for each reset alone and both; `make reset_xcheck_netlist` runs it on the final netlist | closed |
 | Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | closed |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 | closed |
 | Equivalence | final netlist equal to the RTL | proved with the clock gate copies folded into their gates (make equivalence); S2 equiv and rtl pass | closed |
@@ -71,7 +71,9 @@ Weaknesses that stand: the equivalence check proves the netlist with the
 clock tree stage's gate copies folded back into their gates, since the
 checker pairs no register behind a copy; the SRAM views are typical only,
 so timing through the SRAMs at SS and FF, power and IR drop are estimates;
-the four-state reset check runs on the RTL, not on the netlist.
+the four-state reset check on the netlist starts the reset handshake's
+registers from their proven settled state, since a four-state simulation
+cannot follow the handshake's round trips (tb/README.rst).
 
 ## Building and testing
 
