@@ -6,77 +6,158 @@
 Hornpipe-MUS Integration Notes
 =================================
 
-Hornpipe-MUS is delivered as a flat ASAP7 hard macro of 194.832 x 244.080 um
-(run R11). Four instances are abutted west to east, one for each component
-carrier, and the Gram stream passes through all of them. These notes give
-what the chip team needs to place, join and time the instances. The ports
-and their behaviour are given in the interface specification
-(doc/interface.rst).
+Hornpipe-MUS is delivered as a flat ASAP7 hard macro of 194.832 x 244.080 um.
+Four instances are abutted west to east, one for each component carrier,
+and the Gram stream passes through all of them. These notes give what the
+chip team needs to place, join, clock, test and time the instances. The
+figures come from the layout of run R12 and its whole sign-off run S3
+unless marked otherwise. The ports and their behaviour are given in the
+interface specification (doc/interface.rst).
 
 1 Placement and abutment
 ========================
 
-The instances stand in one row in orientation R0, each one's east edge on
-the next one's west edge. The stream pins of the west and east edges lie
-within the middle band of the macro, alternately on M4 and M6, 0.384 um
-apart on each layer, and each ``ld_in_X`` pin has its ``ld_out_X``
-partner at the same offset and layer, so the abutted pins touch without
-routing. The floorplan script places them in the sorted order of the port
-names, centered on the band.
+The instances stand in one row in orientation R0 at a pitch of 194.832 um,
+each one's east edge on the next one's west edge, with their bottom edges
+on one line. The stream pins of the west and east edges lie within the
+middle band of the macro, alternately on M4 and M6, 0.384 um apart on each
+layer. Each of the 261 ``ld_in_X`` pins has its ``ld_out_X`` partner at the
+same offset and layer (``ld_in_ready`` pairs with ``ld_out_ready``), so the
+abutted pins touch without routing. The pin order is in
+views/hornpipe_mus_pins.csv.
 
-The AHB-Lite pins lie on M5 at the center of the north edge. The result
-stream lies on M5 west of the center of the south edge, and the clock,
-reset and scan pins east of it, with clk and hclk in the middle.
+The ends of the row are joined as given in the table below.
+
+==================================== ========================================
+Pins                                 Connection
+==================================== ========================================
+First instance, ``ld_in_valid``,     the chip's Gram stream source, which
+``ld_in_data``, ``ld_in_carrier``,   sends the 1,040 beats of a round with
+``ld_in_first``                      ``ld_in_first`` on each frame's first beat
+First instance, ``ld_in_ready``      the stream source's ready input
+Last instance, ``ld_out_ready``      tied high, so that forwarded beats drain
+Last instance, ``ld_out_valid``,     left unconnected; they carry only beats
+``ld_out_data``, ``ld_out_carrier``, of carriers that no instance took
+``ld_out_first``
+==================================== ========================================
+
+Each instance is programmed with its own CARRIER (0 to 3) before ENABLE is
+set. The AHB-Lite pins lie on M5 at the center of the north edge. The
+result stream lies on M5 west of the center of the south edge, and the
+clock, reset and scan pins east of it, with clk and hclk in the middle.
 
 2 Power
 =======
 
-The supply pins are the M8 and M9 straps of VDD and VSS. Signals use M1 to M7, so
-M8 and M9 above the macro carry only its own grid, and the chip grid
-connects to the M9 straps. The static drop of the macro's own grid is 1.99%
-on VDD and 1.36% on VSS (run R11, with the supplies at the M9 pins), within
-its 2.5% limit. The chip's share of the drop adds to it, so the two must be
-budgeted together.
+The supply pins are the M8 and M9 straps of VDD and VSS. Signals use M1 to
+M7, so M8 and M9 above the macro carry only its own grid, and the chip grid
+connects to the M9 straps. With the supplies at the M9 pins and the macro
+powers of the specification, the static drop of the macro's own grid is
+1.18% on VDD and 1.09% on VSS (run S3), which uses 47% and 44% of the
+specification's 2.5% on each rail. The chip's own drop from its bumps to
+the M9 pins adds to it, so the chip may spend at most the rest, 1.32% on
+VDD and 1.41% on VSS, on its own grid. The worst drop lies at the vector
+RAMs of lanes 3 and 2.
 
-3 Clocks and resets
-===================
+3 Clocks
+========
 
 clk (909 ps) and hclk (2.5 ns) enter at the center of the south edge and
 are asynchronous to each other. Each instance needs its own clk and hclk
-pins driven. The insertion delays of the routed macro (run R11, rising
-edge, late, no slew at the clock pin) are given in the table below; the
-Liberty models carry them too.
+pins driven, with at most 100 ps of transition. The insertion delays of
+the routed macro at each corner are given in the table below, from the
+rising edge at the pin to the register and SRAM clock pins, with no
+transition at the pin and the 5% derates of the constraints
+(build/hornpipe_mus/views/hornpipe_mus_*_insertion.rpt of R12). The Liberty models carry
+the same delays as their clock tree arcs, and the chip's clock tree must
+balance the instances' clk pins against its own registers with them.
 
-======= ========================= =========================
-Corner  clk min / mean / max (ps) hclk min / mean / max (ps)
-======= ========================= =========================
-SS      301.5 / 321.1 / 356.5     205.0 / 207.3 / 210.5
-TT      234.4 / 246.4 / 270.4     160.8 / 162.7 / 165.0
-FF      191.6 / 203.7 / 222.6     135.0 / 136.8 / 138.7
-======= ========================= =========================
+======= ===== ============================ ============================
+Corner  Clock Late min / mean / max (ps)   Early min / mean / max (ps)
+======= ===== ============================ ============================
+SS      clk   298.4 / 316.6 / 348.2        256.9 / 270.8 / 302.6
+SS      hclk  226.0 / 228.0 / 230.2        194.4 / 196.4 / 199.3
+TT      clk   231.5 / 242.5 / 265.1        199.5 / 208.1 / 231.0
+TT      hclk  174.1 / 176.0 / 178.4        150.7 / 152.3 / 154.7
+FF      clk   189.7 / 200.2 / 217.2        163.6 / 172.3 / 189.6
+FF      hclk  144.4 / 146.4 / 148.8        125.2 / 126.9 / 129.8
+======= ===== ============================ ============================
 
-rst_n must be held low for at least 5 clk cycles and hresetn for at least
-2 hclk cycles for the port rules of the interface specification, and both
-clocks must run during either reset. At power-up both resets must be low
-together, because a reset of one domain alone leaves the other domain's
-registers as they powered up, and the core leaves its reset only through
-the fabric side of the reset handshake. From any power-up state the
-handshake settles within 14 hclk cycles of both resets being low
-(``make reset_handshake_proof``). The Liberty models time rst_n and
-hresetn into their synchronizers as ordinary inputs, so the chip's
-constraints must bound them as the macro's own constraints do.
+The port budgets of the macro count from the mean arrival at its registers,
+so the chip times a west or east path between neighbors from one
+instance's mean to the other's.
 
-4 Timing at the boundary
+4 Resets
+========
+
+rst_n (clk domain) and hresetn (hclk domain) are active low and
+asynchronous at the pins, and each enters a two-stage synchronizer in its
+own domain. The Liberty models time them as ordinary inputs, so the chip's
+constraints must bound them as the macro's own constraints do. The bounds
+are given in the table below.
+
+============================== ==============================================
+Rule                           Bound
+============================== ==============================================
+Path into the synchronizer     the macro bounds the path from the pin to
+                               the first stage to 2 clk periods (rst_n) or
+                               2 hclk periods (hresetn) with no hold check,
+                               since the first stage may go metastable; the
+                               chip bounds its path to the pin alike
+Minimum low pulse              rst_n 5 clk cycles, hresetn 2 hclk cycles,
+                               for the port rules of the interface
+                               specification
+Power-up                       both low together for at least 14 hclk
+                               cycles
+Clocks                         both running during either reset
+AHB during hresetn             ``hready`` held at 1 and ``htrans`` IDLE
+============================== ==============================================
+
+At power-up both resets must be low together, because a reset of one
+domain alone leaves the other domain's registers as they powered up, and
+the core leaves its reset only through the fabric side of the reset
+handshake. From any power-up state the handshake settles within 14 hclk
+cycles of both resets being low (``make reset_handshake_proof``). With
+rst_n alone at power-up, an AHB read request that powers up pending can
+hold the core in reset until a fabric reset or an access to core state.
+
+5 Timing at the boundary
 ========================
 
 The west and east ports are constrained at 65% of the clk period outside
 the macro, so that the path from one instance's skid register to its
 neighbor's fits one period. With both halves summed on the routed macro,
-that path leaves 393.4 ps of its period (run R11), before any clock skew
-between neighbors. The result stream has 50% of the period outside, and
-the AHB ports 1.25 ns of hclk.
+that path leaves 383.2 ps of its period (``make check_abutted_path``),
+before any clock skew between neighbors. The result stream has 50% of the
+period outside, and the AHB ports 1.25 ns of hclk. The transitions and
+loads over which the timing models hold are given in section 7.3.
 
-5 Hand-off views
+6 Scan
+======
+
+Full scan has eight chains of SDFHx1 flip-flops, each in one clock domain,
+shifted at 10 ns with ``scan_en`` at 1 in both clocks' shift mode. Chain i
+runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are given in the
+table below.
+
+======= ======= ========= ==================================================
+Chains  Clock   Flops     Order
+======= ======= ========= ==================================================
+0 to 6  clk     2,816 to  by placement, each in a vertical strip of the
+                2,820     die, north through the strip's west half and back
+                          south through its east half
+7       hclk    469       the same over the hclk flops
+======= ======= ========= ==================================================
+
+The scan flop has only an inverted output, so each flop passes its bit on
+inverted, and a chain of an even length returns its input unchanged. The
+order of every chain, flop by flop, is written by the scan stitch stage to
+build/hornpipe_mus/scan_chains.txt. No chain ends on a synchronizer's first
+stage, and no lockup latch is needed. Clock gates take ``scan_en`` on their
+test enable, so every gated branch shifts. ``make scan_shift`` shifts 4,096
+bits through every chain of the final netlist.
+
+7 Hand-off views
 ================
 
 ``make views`` writes the views below from the routed layout into
@@ -103,12 +184,12 @@ hornpipe_mus_pins.csv          pin order: name, direction, edge, layer and
 ============================== ==============================================
 
 Every arc of the three models is held to flat timing of the routed macro
-at its corner over the port range of section 5.3. The models leave out the
+at its corner over the port range of section 7.3. The models leave out the
 macro's own exceptions with -through or -to, which are its internal clock
 crossings. The SRAMs have typical views only, so the SS and FF models are
 estimates where a path touches an SRAM.
 
-5.1 Abstract view
+7.1 Abstract view
 -----------------
 
 The abstract holds every pin with its own shapes and obstructs each layer
@@ -153,7 +234,7 @@ one east pin moved by 1 um, and ``make check_abstract_fails`` on a copy
 with V5 unobstructed, the M9 straps of VSS moved to M7 and hsel moved to
 M6.
 
-5.2 Released views
+7.2 Released views
 ------------------
 
 The three Liberty models, the abstract and the pin order are committed in
@@ -162,7 +243,7 @@ views of the final layout. Sign-off compares each committed view with the
 one just built, and fails on any difference beyond 1% or 0.5 ps in a
 Liberty figure, so the committed views cannot drift from the layout.
 
-5.3 Port range of the timing models
+7.3 Port range of the timing models
 -----------------------------------
 
 A west or east pin is driven by, or drives, the output stage or input pin
@@ -227,3 +308,16 @@ pin, where the model interpolates between index points of 160 ps and about
 300 ps. The model has no combinational arcs,
 because no input reaches an output without a register, and the check fails
 on any such path.
+
+8 Figures on typical SRAM views
+===============================
+
+The kit's SRAM views are typical only, so the figures listed below are
+estimates where they involve an SRAM.
+
+* Setup and hold slack at SS and FF on paths to and from the 18 SRAMs, and
+  the SRAM rows of the insertion delay table at SS and FF.
+* The Liberty models at SS and FF on arcs whose paths touch an SRAM.
+* Power and idle power, since the SRAMs' power is taken from their typical
+  views and the specification's macro powers.
+* The static IR drop, which uses the specification's macro powers.

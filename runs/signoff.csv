@@ -3,16 +3,16 @@ hornpipe_mus,bench_idle_end_ns,4884
 hornpipe_mus,bench_idle_start_ns,2834
 hornpipe_mus,bench_selection_cycles,2150
 hornpipe_mus,bench_turnaround_cycles,17
-hornpipe_mus,cell_area_um2,15925.4
+hornpipe_mus,cell_area_um2,15878.7
 hornpipe_mus,core_area_um2,45677.2
 hornpipe_mus,die_area_um2,47554.6
 hornpipe_mus,excepted_endpoints,428
 hornpipe_mus,exceptions,15
-hornpipe_mus,hold_slack_ns,0.013399
+hornpipe_mus,hold_slack_ns,0.013038
 hornpipe_mus,max_delays_ns,17.727
 hornpipe_mus,period_ns,0.909
-hornpipe_mus,power_mw,101.774
-hornpipe_mus,setup_slack_ns,0.013971
+hornpipe_mus,power_mw,101.063
+hornpipe_mus,setup_slack_ns,0.016321
 hornpipe_mus,synth_cells,82477
 hornpipe_mus,timed_endpoints,87974
-hornpipe_mus,wire_length_um,936636
+hornpipe_mus,wire_length_um,955442

@@ -7,73 +7,72 @@ users with their factor rows. It is hardened as one flat ASAP7 macro at
 1.1 GHz with 18 SRAM macros, and four instances stand abutted in a row, one
 per component carrier, passing the Gram stream from west to east.
 
-<img src="doc/placement.png" width="320" alt="Placement of the macro (run R11): eight Gram macros at the north and south edges, four lane tiles between them, and the stream band across the middle">
+<img src="doc/placement.png" width="320" alt="Placement of the macro (run R12): eight Gram macros at the north and south edges, four lane tiles between them, and the stream band across the middle with the skid register at its centre">
 
 The RTL is frozen at commit 5a460b0 (runs/rtl_freeze.rst), with a die of
-194.832 x 244.080 um. The block is **not signed off**: the whole sign-off
-run S2 (commit cecfd12) ends SIGNOFF OPEN, and its one open item was the
-throughput goal, then locked at the 8-lane figure. The limits now hold the
-4-lane figure, which the bench meets; no whole run has been made since.
+194.832 x 244.080 um. The block is **signed off**: the whole sign-off run
+S3, `make signoff` in a clean clone of commit 34f086b, ends SIGNOFF PASS
+with every own check passing (runs/closure.rst), and signoff/pending is
+empty.
 
 ## Targets and measured results
 
-Figures come from run R11 (the flow inputs of commit 688dafb, LANES = 4)
-and from the whole sign-off run S2, which rebuilt the same layout from a
-clean clone of commit cecfd12 (runs/signoff_2.rst, runs/signoff.csv).
-Slacks are at the SS corner (0.63 V, 100 C) for setup and at FF for hold,
-with 5% OCV and the specification's uncertainty. The records are in runs/.
+Figures come from the whole sign-off run S3 (commit 34f086b,
+runs/closure.rst, runs/signoff.csv) and from run R12, the same layout in
+the integration build (runs/skid_square.rst), with LANES = 4. Slacks are at
+the SS corner (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV and
+the specification's uncertainty.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock | 1.1 GHz (909 ps) | S2: setup +14.0 ps at SS in func, +4.48 ns in shift (flow: +15.7 ps, TNS 0) | met |
-| Hold | no negative slack | S2: +13.4 ps at FF in both modes | met |
-| Placed cells | about 80,000 | 82,495 synthesized, 98,906 placed after scan, tree and repair (R11) | measured |
+| Core clock | 1.1 GHz (909 ps) | S3: setup +16.3 ps at SS in func, +4.41 ns in shift | met |
+| Hold | no negative slack | S3: +13.0 ps at FF in both modes | met |
+| Placed cells | about 80,000 | 82,477 synthesized, 98,383 placed after scan, tree and repair | measured |
 | LANES | 4 to 8 | 4 (runs/trial_synthesis.rst) | closed |
-| Throughput | at most 2,600 cycles a job at 4 lanes | 2,150 cycles (bench workload) | met |
-| Step turnaround | at most 20 cycles | 17 cycles (bench turnaround) | closed |
-| Utilization at start | 62% | 62% of a 190.5 x 239.8 um core | closed |
-| Outline | height 1.25 times the width | die 194.8 x 244.1 um (1.253) | closed |
-| SLVT share | at most 25% of cells | 0% (scripts/check_vt_share.py, R11) | closed |
-| Clock insertion delay | at most 380 ps | R11: clk 319.1 to 374.1 ps, hclk 205 to 227 ps at SS (scripts/check_clock_latency.tcl) | closed |
-| Clock slew | at most 60 ps at TT (sign-off) | S2: 41.6 ps at TT, 0 of 20,200 pins over | closed |
-| Abutted stream path | fits one period | R11: 393.4 ps of slack with both halves summed (scripts/check_abutted_path.tcl) | closed |
-| Router DRC, DRC, LVS | none | R11: 0 router violations; S2: drc and lvs pass | closed |
-| Static IR drop | at most 2.5% per rail | S2: 1.99% VDD, 1.36% VSS | closed |
-| Idle power | at most 15% of full load | R11: 10.9%, 3.87 mW idle over 35.58 mW in the workload's steady state, standard cells at TT (scripts/check_idle_power.tcl) | closed |
-| Scan | 8 chains, full scan | 8 chains stitched; 4,096 bits through every chain in the scan shift simulation | closed |
-| Reset | no control output unknown after reset | four-state reset check passes on the RTL after a power-up reset, then for each reset alone and both; `make reset_xcheck_netlist` runs it on the final netlist | closed |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | closed |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30, 19 of 20 | closed |
-| Equivalence | final netlist equal to the RTL | proved with the clock gate copies folded into their gates (make equivalence); S2 equiv and rtl pass | closed |
-| Liberty accuracy | each arc within 5% or 10 ps of flat STA | R12: within 7.1 ps at SS, TT and FF, over 5 to 200 ps at the inputs and 1 to 60 fF at the outputs (scripts/check_liberty.tcl) | closed |
-| Pin pairing | every west pin paired on the east | 261 pairs at the same offset and layer (scripts/check_floorplan.tcl) | closed |
-| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, pin order | built by `make final views` (doc/integration.rst) | closed |
+| Throughput | at most 2,600 cycles a job at 4 lanes | S3: 2,150 cycles (bench workload) | met |
+| Step turnaround | at most 20 cycles | S3: 17 cycles (bench turnaround) | met |
+| Utilization at start | 62% | 62.04% of a 190.5 x 239.8 um core | met |
+| Outline | height 1.25 times the width, 47,555 um2 | die 194.8 x 244.1 um (1.253), 47,554.6 um2 | met |
+| SLVT share | at most 25% of cells | S3: 0 of 98,383 (scripts/check_vt_share.py) | met |
+| Clock insertion delay | at most 380 ps | S3: clk worst 366.5 ps at SS on the sign-off extraction, hclk 258.0 ps (scripts/check_clock_latency.tcl) | met |
+| Clock slew | at most 60 ps at TT | S3: 46.3 ps, 0 of 20,200 pins over | met |
+| Port register skew | 5% of the period | S3: 29.5 ps at SS (limit 45.5 ps) | met |
+| Abutted stream path | fits one period | S3: 383.2 ps of slack with both halves summed (scripts/check_abutted_path.tcl) | met |
+| Router DRC, DRC, LVS | none | S3: 0 router violations, drc and lvs pass | met |
+| Static IR drop | at most 2.5% per rail | S3: 1.18% VDD, 1.09% VSS | met |
+| Idle power | at most 15% of full load | S3: 10.0%, 3.50 mW idle over 34.86 mW, standard cells at TT (scripts/check_idle_power.tcl) | met |
+| Scan | 8 chains, full scan | 8 chains (7 of clk, 1 of hclk); 4,096 bits through every chain of the final netlist | met |
+| Reset | no control output unknown after reset | S3: RTL and final netlist pass after a power-up reset, each reset alone and both | met |
+| Coverage | 90% of lines and branches | S3: 100% of lines, 99.8% of branches | met |
+| Mutants | 26 of 30 and 14 of 20 | S3: 28 of 30, 19 of 20 | met |
+| Equivalence | final netlist equal to the RTL | S3: equiv and rtl pass; make equivalence proves it with the clock gate copies folded | met |
+| Liberty accuracy | each arc within 5% or 10 ps of flat STA | S3: within 7.1 ps at SS, TT and FF over 5 to 200 ps and 1 to 60 fF (scripts/check_liberty.tcl) | met |
+| Pin pairing | every west pin paired on the east | 261 pairs on the database and on the abstract (check_floorplan, check_abstract) | met |
+| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, pin order | views/ committed and held equal to the rebuilt ones (S3 rebuilt) | met |
 
 ## Status
 
 Closed: the specification, interface, review table and integration notes
-(doc/), the bit-exact reference model and its 34 cases (model/,
+(doc/), the bit-exact reference model and its cases (model/,
 tests/cases/), the RTL of all five units at full size and its freeze, the
-top-level testbench with eleven runs (tb/), constraints for both modes, the
-flow through synthesis, floorplan, scan, placement, the planned trunk and
-H-tree, routing, an ECO round, GDS and the hand-off views, and the
-project's own checks (floorplan and pin pairing, abstract, routed layout,
-threshold share, clock latency, abutted path, scan shift, reset, idle
-power, Liberty accuracy), each seen to fail on a bad input. The macro is
-one flat level, so flat timing across a hierarchy does not apply to it.
+top-level testbench (tb/), constraints for both modes, the flow through
+synthesis, floorplan, scan, placement, the planned trunk and H-tree,
+routing, an ECO round, GDS and the hand-off views, and the project's own
+checks (floorplan and pin pairing, abstract, routed layout, threshold
+share, clock latency, abutted path, scan shift, reset on the RTL and the
+netlist, idle power, Liberty accuracy), each seen to fail on a bad input.
+The macro is one flat level, so flat timing across a hierarchy does not
+apply to it. Nothing is open in signoff/pending.
 
-Open: no whole sign-off run has been made against the present limits,
-which hold the 4-lane throughput goal (at most 2,600 cycles, 2,150
-measured) and the outline as a goal (die area at most 47,555 um2, 47,554.6
-drawn). signoff/pending is empty.
-
-Weaknesses that stand: the equivalence check proves the netlist with the
-clock tree stage's gate copies folded back into their gates, since the
-checker pairs no register behind a copy; the SRAM views are typical only,
-so timing through the SRAMs at SS and FF, power and IR drop are estimates;
-the four-state reset check on the netlist starts the reset handshake's
-registers from their proven settled state, since a four-state simulation
-cannot follow the handshake's round trips (tb/README.rst).
+Weaknesses that stand: two mutants survive, one that changes no reachable
+behaviour of the load port's gate enable and one that shows only on an
+internal gated clock, which the bench may not reach (tb/README.rst); the
+equivalence check of the project proves the netlist with the clock tree
+stage's gate copies folded back into their gates; the SRAM views are
+typical only, so timing through the SRAMs at SS and FF, power and IR drop
+are estimates; the four-state reset check on the netlist starts the reset
+handshake's registers from their proven settled state, which a bounded
+proof gives; the drc deck reads 100 of 500 windows.
 
 ## Building and testing
 
@@ -88,7 +87,7 @@ fail on a bad input), the early sign-off on the placed layout and the
 equivalence check of the final netlist. It takes about 18 minutes.
 `make final` builds the layout alone, `make views` the hand-off views, and
 `make signoff` rebuilds everything, runs the whole sign-off with
-`--record` and then the own checks (57 minutes in run S2).
+`--record` and then the own checks (53 minutes in run S3).
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the four tools named in tools/README.rst with their versions. Build
