@@ -496,11 +496,13 @@ ci: model_check bench $(BUILD)/final.gds check_routed check_routed_fails check_f
 OWN_CHECKS = check_routed check_floorplan vt_share check_clock_latency check_clock_latency_signoff check_abutted_path scan_shift \
              reset_xcheck reset_xcheck_netlist idle_power check_liberty check_abstract
 
-# Four cores keep the whole run within the machine's 48 GB.
+# Four cores keep the whole run within the machine's 48 GB. A release runs
+# with SIGNOFF_FLAGS=--release, which holds the run to runs/signoff.csv.
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?= --record
 
 signoff: final views
-	status=0; signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --record || status=1; \
+	status=0; signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	 for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	 exit $$status
 
