@@ -52,4 +52,5 @@ R12  54eb1c9    4       clock tree   0.6      0         10.0   n/a      n/a     
 R12  54eb1c9    4       global route 6.1      0         10.1   639      n/a       29,701       skid_square.rst
 R12  54eb1c9    4       final        17.8     0         9.9    n/a      0         29,877       skid_square.rst
 S3   34f086b    4       sign-off     16.3     n/a       13.0   n/a      0         29,877       closure.rst
+S4   3865ba9    4       release      16.3     n/a       13.0   n/a      0         29,877       release_1_0.rst
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================

@@ -13,13 +13,23 @@ The RTL is frozen at commit 5a460b0 (runs/rtl_freeze.rst), with a die of
 194.832 x 244.080 um. The block is **signed off**: the whole sign-off run
 S3, `make signoff` in a clean clone of commit 34f086b, ends SIGNOFF PASS
 with every own check passing (runs/closure.rst), and signoff/pending is
-empty.
+empty. Release 1.0 (commit 3865ba9) passed the release run S4.
+
+## Releases
+
+| Release | Commit | Run | Verdict |
+|---|---|---|---|
+| 1.0 | 3865ba9 | S4, `make signoff SIGNOFF_FLAGS=--release` from a clean clone (runs/release_1_0.rst) | SIGNOFF PASS, 30 checks, every own check passed |
+
+The chip team takes views/ and doc/integration.rst from the release commit;
+`make final views` rebuilds the GDS, netlist, SPEF and SDC.
 
 ## Targets and measured results
 
 Figures come from the whole sign-off run S3 (commit 34f086b,
-runs/closure.rst, runs/signoff.csv) and from run R12, the same layout in
-the integration build (runs/skid_square.rst), with LANES = 4. Slacks are at
+runs/closure.rst, runs/signoff.csv), which the release run S4 repeated on
+the same layout, and from run R12, the same layout in the integration
+build (runs/skid_square.rst), with LANES = 4. Slacks are at
 the SS corner (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV and
 the specification's uncertainty.
 
@@ -84,7 +94,8 @@ It runs the model's self-check, the bench on the RTL with its coverage and
 mutants, the flow at full size through routing and GDS, the hand-off views,
 the project's own checks on the layout and the netlists (each also shown to
 fail on a bad input), the early sign-off on the placed layout and the
-equivalence check of the final netlist. It takes about 18 minutes.
+equivalence check of the final netlist. It took 15.8 minutes on the
+release commit.
 `make final` builds the layout alone, `make views` the hand-off views, and
 `make signoff` rebuilds everything, runs the whole sign-off with
 `--record` and then the own checks (53 minutes in run S3).
