@@ -296,17 +296,25 @@ reset_handshake_proof_fails:
 	 test $$status -ne 0 && grep -q 'DONE (FAIL, rc=2)' $(BUILD)/handshake_early.log \
 	 && grep -q 'failed assertion handshake_settle' $(BUILD)/handshake_early.log
 
+# ---- Netlist for simulation -------------------------------------------------
+# The final netlist prepared as for the scan shift, read by the reset check
+# and the idle power runs.
+POWER_DIR := $(BUILD)/power
+
+$(POWER_DIR)/netlist/netlist.v: $(BUILD)/final.odb scripts/scan_shift_setup.py
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/scan_shift_setup.py $(BUILD)/final.v $(BUILD)/scan_chains.txt $(@D) > $(POWER_DIR)/netlist_setup.log
+
 # ---- Reset on the final netlist ----------------------------------------------
 # The final netlist, prepared as for the scan shift, through the same resets.
 # Its handshake registers take their settled values once the power-up reset
 # has lasted the proven bound, and every other register stays unknown until
 # a reset clears it. The check must also fail, on res_last and nothing else,
 # on a copy in which the res_last flop's data input is tied to its own output.
-reset_netlist = python3 scripts/scan_shift_setup.py $(1) $(BUILD)/scan_chains.txt $(2) > $(2)_setup.log \
-                && python3 scripts/reset_netlist_setup.py $(2)/netlist.v tb/reset/handshake_settle.sv $(2)/reset.v >> $(2)_setup.log
+reset_setup = mkdir -p $(2) && python3 scripts/reset_netlist_setup.py $(1) tb/reset/handshake_settle.sv $(2)/reset.v > $(2)_setup.log
 
-reset_xcheck_netlist: reset_handshake_proof $(BUILD)/final.odb
-	@$(call reset_netlist,$(BUILD)/final.v,$(BUILD)/reset_netlist)
+reset_xcheck_netlist: reset_handshake_proof $(POWER_DIR)/netlist/netlist.v
+	@$(call reset_setup,$(POWER_DIR)/netlist/netlist.v,$(BUILD)/reset_netlist)
 	@$(call RESET_XCHECK_NETLIST,$(BUILD)/reset_netlist/reset.v) > $(BUILD)/reset_xcheck_netlist.log 2>&1; \
 	 status=$$?; grep -E '^before|not watched|: every|unknown after|not idle|RESET XCHECK|ERROR' $(BUILD)/reset_xcheck_netlist.log; \
 	 test $$status -eq 0 && grep -q '^RESET XCHECK PASS' $(BUILD)/reset_xcheck_netlist.log
@@ -316,7 +324,9 @@ untie_res_last = s/(\\u_sequencer\.u_result_streamer\.res_last\$$\S*\s+\([^;]*?\
 
 reset_xcheck_netlist_fails: $(BUILD)/final.odb
 	@perl -0pe '$(untie_res_last)' $(BUILD)/final.v > $(BUILD)/reset_fault_final.v
-	@$(call reset_netlist,$(BUILD)/reset_fault_final.v,$(BUILD)/reset_netlist_fault)
+	@python3 scripts/scan_shift_setup.py $(BUILD)/reset_fault_final.v $(BUILD)/scan_chains.txt $(BUILD)/reset_netlist_fault \
+	   > $(BUILD)/reset_netlist_fault_setup.log
+	@$(call reset_setup,$(BUILD)/reset_netlist_fault/netlist.v,$(BUILD)/reset_netlist_fault)
 	@$(call RESET_XCHECK_NETLIST,$(BUILD)/reset_netlist_fault/reset.v) > $(BUILD)/reset_netlist_fault.log 2>&1; \
 	 status=$$?; grep -E 'unknown after|not idle|RESET XCHECK' $(BUILD)/reset_netlist_fault.log; \
 	 test $$status -eq 1 && test $$(grep -c 'unknown after reset at [0-9]* ps: res_last$$' $(BUILD)/reset_netlist_fault.log) -eq 4 \
@@ -330,12 +340,7 @@ reset_xcheck_netlist_fails: $(BUILD)/final.odb
 # idle one.
 include tools/power.mk
 
-POWER_DIR := $(BUILD)/power
 LANES     := $(shell awk '$$1 == "set" && $$2 == "lanes" {print $$3}' flow/settings.tcl)
-
-$(POWER_DIR)/netlist/netlist.v: $(BUILD)/final.odb scripts/scan_shift_setup.py
-	@mkdir -p $(POWER_DIR)
-	python3 scripts/scan_shift_setup.py $(BUILD)/final.v $(BUILD)/scan_chains.txt $(@D) > $(POWER_DIR)/netlist_setup.log
 
 $(POWER_DIR)/%.vcd: $(POWER_DIR)/netlist/netlist.v tb/power/activity_dump.sv
 	@$(call POWER_ACTIVITY,$(POWER_DIR)/netlist,+test=$* +lanes=$(LANES),$@) > $(POWER_DIR)/$*.log 2>&1; \
