@@ -23,3 +23,8 @@ EQUIVALENCE = tools/equivalence.sh
 # ---- Versions ----------------------------------------------------------------
 TOOL_VERSIONS = for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(EQUIVALENCE_TOOL); do \
                   $$tool --version | head -n 1; done; $(SIMULATOR_TOOL) --version | head -n 1
+
+# ---- Solver ------------------------------------------------------------------
+# The equivalence checker's SAT solver, which the ECO's comparison of two
+# syntheses calls on its clauses (exit 10 with a model, 20 with a proof).
+SAT_SOLVER = $(EQUIVALENCE_TOOL) sat
