@@ -262,7 +262,8 @@ Offset   Name            Access Domain   Fields
 0x010    READY           RW     core     1:0 READY flags; a write sets the flags whose bits
                                          are 1 and leaves the others
 0x014    FRAME_ERRORS    RW     core     15:0 DISCARDED, 31:16 STRAY; saturating counts;
-                                         any write clears both
+                                         cleared by a read as section 5.4 gives, and
+                                         both by any write
 0x018    JOB_COUNT       RO     core     7:0 number of the next job
 0x800    WEIGHTS         RW     core     the weight memory, 1 KB: word ``a`` at 0x800 + 8a,
                                          bits 31:0 at +0 and 63:32 at +4
@@ -278,6 +279,44 @@ with ERROR and changes nothing. Reserved bits read as 0.
 A READY flag is set by a write and cleared by the core when a job has copied
 that buffer's weights and parameters, or by a reset. The copy takes a few
 cycles, and posted writes are not applied during it.
+
+5.4 Error counts
+----------------
+
+FRAME_ERRORS holds two 16-bit counts. DISCARDED counts own frames cut
+short (section 3.2) and STRAY counts stray beats. Each count rises by 1
+for each event and stays at 0xFFFF once it gets there.
+
+A read of FRAME_ERRORS returns the counts and clears each count that it
+returns whole, in the core cycle in which the core takes them. A word read
+clears both counts, a halfword read clears the count in its half (offset
+0x014 DISCARDED, 0x016 STRAY), and a byte read clears neither. A write of
+any size and data clears both counts, in the core cycle in which the core
+applies it. An event in the cycle of a clear is counted after the clear,
+so the count then reads 1. Every event is therefore returned by exactly
+one read, provided that software reads the counts whole and does not write
+the register.
+
+Release 1.0 clears the counts only on a write, returns them unchanged on a
+read, and loses an event that falls in the cycle of the clear.
+
+A read that is cut by a reset ends as given in the table below.
+
+=============================================== =========================================================
+Read of FRAME_ERRORS in flight                  Outcome
+=============================================== =========================================================
+rst_n falls                                     The core reset clears both counts, and the read ends with
+                                                ERROR. A read that the core had already taken before the
+                                                reset may instead end OKAY with the counts it took. Either
+                                                way the counts start from 0 after the reset.
+hresetn falls before the read's request has     The read is dropped and the counts are kept. The request
+been raised                                     is raised once every earlier posted write has left the
+                                                write FIFO, so only a read queued behind writes is cut
+                                                at this point.
+hresetn falls after the read's request has      The core still takes the read and clears the counts that
+been raised                                     it would have returned, but the reply is dropped, so those
+                                                counts are lost.
+=============================================== =========================================================
 
 6 Outcomes of colliding requests
 ================================
@@ -310,4 +349,7 @@ hresetn rises                                   performed.
 An access while the core's ready flag is low    ERROR, except for CTRL, CARRIER and HOST_STATUS.
 A beat in the first clk cycle after rst_n rises Not taken: ld_in_ready stays low until the configuration
                                                 has been copied.
+A discarded frame or stray beat in the cycle in Counted after the clear: the cleared count reads 1
+which a read or write clears FRAME_ERRORS       (section 5.4).
+A read of FRAME_ERRORS cut by rst_n or hresetn  As section 5.4 gives.
 =============================================== =========================================================
