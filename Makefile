@@ -21,6 +21,10 @@ SHELL := /bin/bash
 
 all: final
 
+# A layout made elsewhere (FROZEN_LAYOUT=1, such as an ECO's) is taken as
+# it stands, and the flow's stages are not rules then.
+ifeq ($(FROZEN_LAYOUT),)
+
 # ---- Stage inputs ------------------------------------------------------------
 # A stage runs again when the content of its inputs changes: their checksums,
 # with the settings of the stage, go into a stamp that is rewritten only when
@@ -123,6 +127,8 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 $(BUILD)/final.odb: $(BUILD)/final.inputs
 	$(LAYOUT) -log $(BUILD)/final.log flow/final.tcl > /dev/null || { tail -n 20 $(BUILD)/final.log; exit 1; }
 	@cat $(BUILD)/reports/final.rpt
+
+endif
 
 # ---- GDS ---------------------------------------------------------------------
 # KLayout streams the final DEF and merges the kit's cell layouts; the SRAM
@@ -379,7 +385,7 @@ bench:
 # its own target, so the corners can run side by side; the SS session also
 # writes the abstract, the netlist and the constraints.
 .PHONY: views liberty_SS liberty_TT liberty_FF check_liberty check_liberty_fails check_abstract \
-        check_abstract_pairs_fails check_abstract_fails release_views
+        check_abstract_pairs_fails check_abstract_fails check_abstract_grid check_abstract_grid_fails release_views
 
 VIEWS        := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
@@ -473,33 +479,66 @@ check_abstract_fails: $(VIEWS)/$(DESIGN).lef
 	   && grep -q '^FAIL abstract/cover .*; M5 uncovered at ([0-9. ]*), M9 uncovered at .* more places$$' $(VIEWS)/check_abstract_broken.log \
 	   && grep -q '^ABSTRACT CHECK FAIL' $(VIEWS)/check_abstract_broken.log
 
+# ---- Placement grid of the abstract ------------------------------------------
+# Four instances of the released abstract abut in a row on the placement grid
+# of the integration notes, and the router must reach every pin with no
+# violation and no open net. The check must also fail, on the M5 and M6 pins
+# and not on the M4 pins, on the row moved by 0.054 um in x and 2.16 um in y,
+# which keeps it on the sites, the rows and the M4 tracks.
+GRID         := $(BUILD)/abstract_grid
+RELEASED_LEF := views/release_1_0/$(DESIGN).lef
+RELEASED_LIB := views/release_1_0/$(DESIGN)_TT.lib
+
+$(GRID)/row.v: $(RELEASED_LEF) scripts/abstract_grid_netlist.tcl
+	@mkdir -p $(@D)
+	GRID_NETLIST=$@ $(LAYOUT) scripts/abstract_grid_netlist.tcl > $(GRID)/netlist.log 2>&1 || { tail -n 20 $(GRID)/netlist.log; exit 1; }
+
+check_abstract_grid: $(GRID)/row.v $(RELEASED_LIB)
+	@GRID_NETLIST=$< GRID_OUTPUT=$(GRID)/on_grid $(LAYOUT) scripts/check_abstract_grid.tcl > $(GRID)/check_on_grid.log 2>&1; \
+	 status=$$?; grep -E '^(PASS|FAIL|GRID|ABSTRACT) ' $(GRID)/check_on_grid.log; \
+	 test $$status -eq 0 && grep -q '^ABSTRACT GRID CHECK PASS' $(GRID)/check_on_grid.log
+
+check_abstract_grid_fails: $(GRID)/row.v $(RELEASED_LIB)
+	@GRID_SHIFT='0.054 2.16' GRID_NETLIST=$< GRID_OUTPUT=$(GRID)/off_grid $(LAYOUT) scripts/check_abstract_grid.tcl \
+	   > $(GRID)/check_off_grid.log 2>&1; \
+	 status=$$?; grep -E '^(PASS|FAIL|GRID|ABSTRACT) ' $(GRID)/check_off_grid.log; \
+	 test $$status -eq 1 && test $$(grep -c '^FAIL ' $(GRID)/check_off_grid.log) -eq 6 \
+	   && grep -q '^PASS pins/M4 1048 of 1048 pins on M4 joined, 0 router violations' $(GRID)/check_off_grid.log \
+	   && grep -q '^FAIL pins/M5 .* the router stopped' $(GRID)/check_off_grid.log \
+	   && grep -q '^FAIL pins/M6 .* the router stopped' $(GRID)/check_off_grid.log \
+	   && grep -q '^FAIL route/finished ' $(GRID)/check_off_grid.log \
+	   && grep -q '^PASS supply/straps ' $(GRID)/check_off_grid.log \
+	   && grep -q '^ABSTRACT GRID CHECK FAIL' $(GRID)/check_off_grid.log
+
 # ---- Release views -----------------------------------------------------------
 # The chip team takes the Liberty models, the abstract and the pin order from
-# views/, where they are committed; sign-off holds them equal to the ones
-# just built.
+# views/, one folder a release, where they are committed; sign-off holds them
+# equal to the ones just built.
 RELEASE_FILES := $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN).lef $(DESIGN)_pins.csv
 
 release_views: $(addprefix $(VIEWS)/,$(RELEASE_FILES))
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p views/release_1_0
+	cp $^ views/release_1_0/
 
 # ---- Continuous integration --------------------------------------------------
 # The model, the bench with its mutants, the flow through routing and its
 # checks, the hand-off views with their Liberty and abstract checks, the
 # early sign-off on the placed layout, and the equivalence of the final
-# netlist with the RTL.
+# netlist with the RTL; then ECO 1's patched bench, its netlist change, its
+# layout, early sign-off and equivalence with the patched RTL.
 ci: model_check bench $(BUILD)/final.gds check_routed check_routed_fails check_floorplan \
     check_floorplan_fails vt_share vt_share_fails check_abutted_path check_abutted_path_fails \
     check_clock_latency check_clock_latency_fails scan_shift scan_shift_fails reset_xcheck reset_xcheck_fails \
     reset_handshake_proof_fails reset_xcheck_netlist reset_xcheck_netlist_fails idle_power idle_power_fails \
-    check_liberty check_liberty_fails check_abstract check_abstract_pairs_fails check_abstract_fails early equivalence \
-    fold_gate_copies_fails
+    check_liberty check_liberty_fails check_abstract check_abstract_pairs_fails check_abstract_fails check_abstract_grid \
+    check_abstract_grid_fails early equivalence fold_gate_copies_fails \
+    eco1_model_check eco1_bench eco1_netlist_check eco1 eco1_early eco1_equivalence eco1_views_match_fails
 
 # ---- Sign-off ----------------------------------------------------------------
 # The whole sign-off, then the project's own checks; every one runs, and the
 # target fails if any of them fails.
 OWN_CHECKS = check_routed check_floorplan vt_share check_clock_latency check_clock_latency_signoff check_abutted_path scan_shift \
-             reset_xcheck reset_xcheck_netlist idle_power check_liberty check_abstract
+             reset_xcheck reset_xcheck_netlist idle_power check_liberty check_abstract check_abstract_grid
 
 # Four cores keep the whole run within the machine's 48 GB. A release runs
 # with SIGNOFF_FLAGS=--release, which holds the run to runs/signoff.csv.
@@ -510,6 +549,124 @@ signoff: final views
 	status=0; signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	 for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	 exit $$status
+
+# ---- ECO 1: FRAME_ERRORS cleared on read -------------------------------------
+# Release 1.1 is release 1.0's routed layout changed by ECO. The RTL, bench
+# and model changes are a patch, applied to a copy; the patched RTL is
+# synthesized, compared with release 1.0's synthesis endpoint by endpoint,
+# and the layout takes the changed cones by the edits in eco/eco1_netlist.tcl.
+# The checks of release 1.0 run on the ECO's layout with FROZEN_LAYOUT set.
+.PHONY: eco1_source eco1_synth eco1_netlist eco1_netlist_check eco1 eco1_final eco1_views eco1_model_check eco1_bench eco1_early \
+        eco1_equivalence eco1_release_views eco1_views_match eco1_views_match_fails signoff_eco1
+
+ECO1       := build/$(DESIGN)_eco1
+ECO1_PATCH := eco/eco1.patch
+ECO1_EDIT  := eco/eco1_netlist.tcl
+ECO1_MAKE   = $(MAKE) --no-print-directory BUILD=$(ECO1) FROZEN_LAYOUT=1 RTL_FILES="$$(ls $(ECO1)/source/rtl/*.v)" \
+              SIGNOFF_SPEF=build/signoff/$(DESIGN)_eco1/parasitics/SS.spef
+
+ifeq ($(FROZEN_LAYOUT),)
+
+eco1_source: $(ECO1)/source/applied $(ECO1)/design.json
+$(ECO1)/source/applied: $(ECO1_PATCH) $(RTL_FILES) $(wildcard tb/*.sv model/*.py) design.json
+	rm -rf $(ECO1)/source && mkdir -p $(ECO1)/source
+	cp -r rtl tb model design.json $(ECO1)/source/
+	patch -d $(ECO1)/source -p1 --no-backup-if-mismatch < $(ECO1_PATCH) > $@
+
+# The patched copy's design file, with its paths from the project's root
+$(ECO1)/design.json: $(ECO1)/source/applied
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  root = sys.argv[2]; d["files"] = [root + f for f in d["files"]]; \
+	  d["bench"]["files"] = [root + f for f in d["bench"]["files"]]; d["model"] = root + d["model"]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO1)/source/design.json $(ECO1)/source/ $@
+
+# The same synthesis as release 1.0's, of the patched RTL
+eco1_synth: $(ECO1)/synth.v
+$(ECO1)/synth.v: BUILD = $(ECO1)
+$(ECO1)/synth.v: $(ECO1)/source/applied tools/synthesize.tcl flow/settings.tcl constraints/func.sdc
+	RTL_FILES="$$(ls $(ECO1)/source/rtl/*.v)" $(SYNTHESIZE) > $(ECO1)/synth.log 2>&1 || { tail -n 20 $(ECO1)/synth.log; exit 1; }
+
+$(ECO1)/libraries.txt: flow/settings.tcl
+	@mkdir -p $(@D)
+	tclsh <<< 'source flow/settings.tcl; puts [join $$slow_libs \n]' > $@
+
+# Endpoints whose next value differs between the two syntheses; the solver
+# proves every other endpoint equal.
+$(ECO1)/changed.txt: $(BUILD)/synth.v $(ECO1)/synth.v $(ECO1)/libraries.txt scripts/eco_netlist.py
+	@mkdir -p $(ECO1)/compare
+	python3 scripts/eco_netlist.py compare $(BUILD)/synth.v $(ECO1)/synth.v $(ECO1)/libraries.txt \
+	  "$(SAT_SOLVER)" $(ECO1)/compare $@ > $(ECO1)/compare.log
+	@tail -n 2 $(ECO1)/compare.log
+
+# The edits, written from the list and the release 1.0 layout's netlist; the
+# committed copy must equal them.
+eco1_netlist: $(ECO1)/eco1_netlist.tcl
+$(ECO1)/eco1_netlist.tcl: $(ECO1)/changed.txt $(BUILD)/final.odb scripts/eco_netlist.py
+	python3 scripts/eco_netlist.py change $(ECO1)/synth.v $(BUILD)/final.v $(ECO1)/libraries.txt $(ECO1)/changed.txt $@
+
+eco1_netlist_check: $(ECO1)/eco1_netlist.tcl
+	diff $(ECO1_EDIT) $< && echo "ECO NETLIST MATCHES"
+
+# The ECO stage on release 1.0's routed layout
+eco1: $(ECO1)/final.odb
+$(ECO1)/final.odb: $(BUILD)/final.odb eco/release_1_0.sha256 $(ECO1_EDIT) flow/eco1.tcl flow/eco_repair.tcl flow/common.tcl flow/settings.tcl constraints/func.sdc
+	@mkdir -p $(ECO1)/reports
+	sha256sum -c eco/release_1_0.sha256
+	cp $(BUILD)/scan_chains.txt $(ECO1)/
+	BUILD=$(ECO1) ECO_START=$(BUILD)/final.odb ECO_EDIT=$(ECO1_EDIT) $(LAYOUT) -log $(ECO1)/eco1.log flow/eco1.tcl > /dev/null \
+	  || { tail -n 20 $(ECO1)/eco1.log; exit 1; }
+	@cat $(ECO1)/reports/final.rpt
+
+eco1_final: $(ECO1)/final.odb
+	@$(ECO1_MAKE) $(ECO1)/final.gds
+
+eco1_views: eco1_final
+	@$(ECO1_MAKE) views
+
+eco1_model_check: $(ECO1)/source/applied
+	cd $(ECO1)/source && python3 -m unittest discover model
+
+eco1_bench: $(ECO1)/design.json
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants
+
+eco1_early: $(ECO1)/final.odb $(ECO1)/design.json
+	signoff run signoff/$(DESIGN)_eco1.toml --early $(ECO1)/final.def
+
+eco1_equivalence: $(ECO1)/final.odb
+	@$(ECO1_MAKE) equivalence
+
+# Release 1.1 keeps release 1.0's abstract byte for byte and its pin order
+# row for row (the first line of a pin order names the layout that it was
+# read from). The check must also fail on a pin order with one offset moved.
+same_pins = diff <(tail -n +2 $(1)) <(tail -n +2 $(2)) > /dev/null
+
+eco1_views_match: eco1_views
+	@cmp views/release_1_0/$(DESIGN).lef $(ECO1)/views/$(DESIGN).lef && echo "PASS abstract equal to release 1.0's"
+	@$(call same_pins,views/release_1_0/$(DESIGN)_pins.csv,$(ECO1)/views/$(DESIGN)_pins.csv) \
+	  && echo "PASS pin order equal to release 1.0's"
+
+eco1_views_match_fails:
+	@mkdir -p $(ECO1)
+	@sed 's/^ld_out_data\[100\],\(.*\),\([0-9.]*\)$$/ld_out_data[100],\1,1\2/' views/release_1_0/$(DESIGN)_pins.csv > $(ECO1)/moved_pins.csv
+	@! $(call same_pins,views/release_1_0/$(DESIGN)_pins.csv,$(ECO1)/moved_pins.csv) && echo "pin order check fails on a moved pin"
+
+# Release 1.1's views, from the ECO's layout
+eco1_release_views: eco1_views
+	@mkdir -p views/release_1_1
+	cp $(addprefix $(ECO1)/views/,$(RELEASE_FILES)) views/release_1_1/
+
+# The ECO's sign-off mirrors make signoff.
+ECO1_OWN_CHECKS = check_routed vt_share check_clock_latency check_clock_latency_signoff check_abutted_path scan_shift \
+                  reset_xcheck reset_xcheck_netlist idle_power check_liberty check_abstract
+
+signoff_eco1: final views eco1_views $(ECO1)/design.json
+	status=0; signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	 $(MAKE) --no-print-directory eco1_netlist_check || status=1; \
+	 $(MAKE) --no-print-directory eco1_views_match || status=1; \
+	 for check in $(ECO1_OWN_CHECKS); do $(ECO1_MAKE) $$check || status=1; done; \
+	 exit $$status
+
+endif
 
 tool_versions:
 	@$(TOOL_VERSIONS)

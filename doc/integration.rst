@@ -24,7 +24,7 @@ middle band of the macro, alternately on M4 and M6, 0.384 um apart on each
 layer. Each of the 261 ``ld_in_X`` pins has its ``ld_out_X`` partner at the
 same offset and layer (``ld_in_ready`` pairs with ``ld_out_ready``), so the
 abutted pins touch without routing. The pin order is in
-views/hornpipe_mus_pins.csv.
+views/release_1_0/hornpipe_mus_pins.csv, and it is the same in release 1.1.
 
 The ends of the row are joined as given in the table below.
 
@@ -45,6 +45,93 @@ Each instance is programmed with its own CARRIER (0 to 3) before ENABLE is
 set. The AHB-Lite pins lie on M5 at the center of the north edge. The
 result stream lies on M5 west of the center of the south edge, and the
 clock, reset and scan pins east of it, with clk and hclk in the middle.
+
+1.1 Placement grid
+------------------
+
+The signal pins lie on the kit's routing tracks, laid from the macro's
+lower-left corner with the offsets of the kit's track script. Each pin is
+one wire wide and centred on its track, as given in the table below.
+
+==================== ====== ============== ============== =====================
+Pins                 Layer  Track pitch    Pin size (um)  Pin centres (um)
+                            (um)
+==================== ====== ============== ============== =====================
+West and east stream M4     0.048 in y     0.084 x 0.024  y = 0.012 + 0.048 n
+West and east stream M6     0.064 in y     0.070 x 0.032  y = 0.016 + 0.064 n
+North and south      M5     0.048 in x     0.024 x 0.084  x = 0.012 + 0.048 n
+==================== ====== ============== ============== =====================
+
+The chip's tracks are laid alike from the corner of its die, so the pins
+of an instance in orientation R0 meet them only where its origin lies a
+whole number of track pitches from that corner. That is a multiple of
+0.048 um in x for M5, and a multiple of both 0.048 and 0.064 um in y for
+M4 and M6, which is 0.192 um. The router finds no access point on a pin
+even 6 nm off its track, as the test below shows. The chip's rows should
+also end in whole sites (0.054 um) and whole rows (0.270 um) at the
+macro's edges. With the chip's core corner on whole sites and rows
+from its die corner, the origin of every instance must therefore be a
+multiple of 0.432 um in x and 8.64 um in y from the die corner. The
+abutment pitch of 194.832 um is 451 steps of 0.432 um, so all four
+instances are on the grid when the first one is. Where the chip lays its
+tracks with other offsets, the grid moves by the difference. Its M6 offset
+must then still exceed its M4 offset by 0.004 um modulo 0.016 um, as the
+kit's offsets of 0.012 and 0.016 um do, or no origin puts the pins of both
+layers on their tracks.
+
+The supply straps set no condition on the grid. They are given in the
+table below.
+
+====== ====== =========== =========== =========================================
+Net    Layer  Width (um)  Pitch (um)  Centres (um)
+====== ====== =========== =========== =========================================
+VSS    M9     1.6         10.8        x = 10.8 + 10.8 n, 17 straps
+VDD    M9     1.6         10.8        x = 13.4 + 10.8 n, 17 straps
+VSS    M8     0.24        5.4         y = 7.56 + 5.4 n, 44 straps
+VDD    M8     0.24        5.4         y = 8.91 + 5.4 n, 44 straps
+====== ====== =========== =========== =========================================
+
+The straps end about 2.1 um inside the macro's edges, and the abstract
+obstructs M8 and M9 between them and the edges. The chip's grid therefore
+cannot continue them into the macro, and joins the M9 straps from the Pad
+layer through V9, which it can do wherever a Pad strap crosses them. A
+chip M9 pattern could not line up with all four instances in any case,
+because the abutment pitch is 18 strap pitches and 0.432 um, so the M9
+straps of each instance stand 0.432 um further east in a 10.8 um pattern
+than those of its west neighbor.
+
+``make check_abstract_grid`` shows the rule with the router. Its netlist,
+written from the abstract by scripts/abstract_grid_netlist.tcl, holds four
+instances whose abutted stream pins are joined in pairs, and gives every
+outer stream pin and every north and south pin a port of its own at the
+die edge in line with the pin. The instances stand at (4.32 + 194.832 k,
+8.64) um in a die of 787.968 x 261.36 um, with the kit's tracks and rows
+laid from its corner and Pad straps of 2 um at a pitch of 21.6 um across
+the row. The pins of each layer are routed alone, so that a pin without an
+access point names its layer, and then the whole row. The check passes
+only when every route runs to its end without a router violation, every
+net is joined by wires or by touching pins, and every M9 strap takes a V9
+cut. ``make check_abstract_grid_fails`` moves the row by 0.054 um in x and
+2.16 um in y, which keeps it on the sites, the rows and the M4 tracks but
+puts the M5 pins 0.006 um and the M6 pins 0.016 um off theirs.
+
+The results on the released abstract of run R12 are given in the table
+below, with the pins that each layer's route joined and the figures of the
+whole row (four threads).
+
+======================== ====== ====== ====== =========== ========= ======
+Placement                M4     M5     M6     Violations  Open nets Time
+======================== ====== ====== ====== =========== ========= ======
+On the grid              1,048  724    1,040  0           0         8 s
+Moved by 0.054, 2.16 um  1,048  0      780    not routed  1,246     4 s
+======================== ====== ====== ====== =========== ========= ======
+
+On the moved row the router found no access point on the M5 and M6 pins
+and stopped before routing, as the rule predicts, while the M4 pins routed
+clean. The 780 M6 pins that it counts as joined are the abutted pairs,
+which touch without a wire. The supply part of the test shows only that
+the straps can be reached from above. The via arrays that it draws are not
+held to the kit's rules.
 
 2 Power
 =======
@@ -238,8 +325,9 @@ M6.
 ------------------
 
 The three Liberty models, the abstract and the pin order are committed in
-views/ for the chip team, copied there by ``make release_views`` from the
-views of the final layout. Sign-off compares each committed view with the
+views/, in a folder for each release (views/release_1_0 and
+views/release_1_1), copied there by ``make release_views`` and ``make
+eco1_release_views`` from the views of each release's final layout. Sign-off compares each committed view with the
 one just built, and fails on any difference beyond 1% or 0.5 ps in a
 Liberty figure, so the committed views cannot drift from the layout.
 
@@ -321,3 +409,57 @@ estimates where they involve an SRAM.
 * Power and idle power, since the SRAMs' power is taken from their typical
   views and the specification's macro powers.
 * The static IR drop, which uses the specification's macro powers.
+
+9 Release 1.1
+=============
+
+Release 1.1 is release 1.0's routed layout changed by an ECO (ECO 1). Its
+one functional change is that a read of FRAME_ERRORS clears the counts
+that it returns whole, in the core cycle in which they are taken, and that
+an event in the cycle of any clear is counted after it (interface
+specification, section 5.4). Software that reads FRAME_ERRORS and then
+writes it to clear it keeps working, but loses no event between the read
+and the write any more, provided that it reads the register with word
+reads. Software that reads FRAME_ERRORS more than once to see the same
+counts must keep the first read's value.
+
+For the chip, release 1.1 changes what is given in the table below and
+nothing else. The outline, the pins, the pin order and the abstract are
+those of release 1.0, and ``make eco1_views_match`` holds the abstract
+equal to release 1.0's byte for byte and the pin order row for row.
+
+============================== ==============================================
+Item                           Release 1.1 against release 1.0
+============================== ==============================================
+Views                          views/release_1_1 beside views/release_1_0
+Abstract, pin order            unchanged
+Liberty models                 the arcs listed in runs/release_1_1.rst moved,
+                               most by 1 to 3 ps and at most 26 ps
+                               (the hold of ld_in_data[86], which gained a
+                               hold buffer), and check_liberty holds each
+                               model to flat timing of the ECO's layout
+Insertion delays               within 0.8 ps of section 3's table at every
+                               corner
+Cells                          372 added and 199 removed by the netlist
+                               change, one hold buffer added
+GDS                            changed only where cells were added or
+                               removed and where nets were rerouted
+============================== ==============================================
+
+The insertion delays of release 1.1, from the views of the ECO's layout,
+are given in the table below in the form of section 3.
+
+======= ===== ============================ ============================
+Corner  Clock Late min / mean / max (ps)   Early min / mean / max (ps)
+======= ===== ============================ ============================
+SS      clk   298.5 / 316.9 / 348.4        256.9 / 271.0 / 302.7
+SS      hclk  226.4 / 228.5 / 230.8        194.8 / 196.8 / 199.8
+TT      clk   231.6 / 242.8 / 265.2        199.6 / 208.3 / 231.2
+TT      hclk  174.5 / 176.4 / 178.8        151.1 / 152.6 / 155.1
+FF      clk   189.7 / 200.4 / 217.3        163.7 / 172.4 / 189.8
+FF      hclk  144.7 / 146.7 / 149.2        125.6 / 127.2 / 130.1
+======= ===== ============================ ============================
+
+Release 1.0 still rebuilds with ``make final views`` from the same commit,
+to a DEF that is byte-equal to the released one (eco/release_1_0.sha256).
+``make eco1_views`` then builds release 1.1's layout and views from it.

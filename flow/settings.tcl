@@ -182,3 +182,13 @@ foreach {flavour tag} $flavours {
     lappend fill_cells ${cell}_ASAP7_75t_$tag
   }
 }
+
+# ---- ECO ---------------------------------------------------------------------
+# An ECO repairs setup with a margin in hand for the reroute that follows, and
+# pads hold endpoints that are still under the hold margin and guard after
+# routing.
+set eco_setup_margin 10
+set eco_setup_rounds 2
+set eco_hold_guard   0.5
+set eco_hold_rounds  2
+set eco_hold_cell    BUFx2_ASAP7_75t_R

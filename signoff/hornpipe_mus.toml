@@ -12,23 +12,23 @@ gds   = "build/hornpipe_mus/final.gds"
 
 # Committed hand-off views, written by make release_views
 [[rebuilt]]
-committed = "views/hornpipe_mus_SS.lib"
+committed = "views/release_1_0/hornpipe_mus_SS.lib"
 built     = "build/hornpipe_mus/views/hornpipe_mus_SS.lib"
 
 [[rebuilt]]
-committed = "views/hornpipe_mus_TT.lib"
+committed = "views/release_1_0/hornpipe_mus_TT.lib"
 built     = "build/hornpipe_mus/views/hornpipe_mus_TT.lib"
 
 [[rebuilt]]
-committed = "views/hornpipe_mus_FF.lib"
+committed = "views/release_1_0/hornpipe_mus_FF.lib"
 built     = "build/hornpipe_mus/views/hornpipe_mus_FF.lib"
 
 [[rebuilt]]
-committed = "views/hornpipe_mus.lef"
+committed = "views/release_1_0/hornpipe_mus.lef"
 built     = "build/hornpipe_mus/views/hornpipe_mus.lef"
 
 [[rebuilt]]
-committed = "views/hornpipe_mus_pins.csv"
+committed = "views/release_1_0/hornpipe_mus_pins.csv"
 built     = "build/hornpipe_mus/views/hornpipe_mus_pins.csv"
 
 # Modes
