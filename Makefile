@@ -570,7 +570,7 @@ ifeq ($(FROZEN_LAYOUT),)
 eco1_source: $(ECO1)/source/applied $(ECO1)/design.json
 $(ECO1)/source/applied: $(ECO1_PATCH) $(RTL_FILES) $(wildcard tb/*.sv model/*.py) design.json
 	rm -rf $(ECO1)/source && mkdir -p $(ECO1)/source
-	cp -r rtl tb model design.json $(ECO1)/source/
+	cp -r rtl tb model tests design.json $(ECO1)/source/
 	patch -d $(ECO1)/source -p1 --no-backup-if-mismatch < $(ECO1_PATCH) > $@
 
 # The patched copy's design file, with its paths from the project's root

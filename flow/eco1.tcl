@@ -183,6 +183,56 @@ place_near_loads $added_cells
 eco_place_cells $added_cells
 global_connect
 
+# ---- Slew, capacitance and fanout --------------------------------------------
+# The copied cones come without the buffering that repair gave release 1.0,
+# so their nets are repaired here; the cells of release 1.0 keep their sizes.
+set kept_names [lmap name $start_cells {if {[$block findInst $name] eq "NULL"} continue; set name}]
+set kept_cells [lmap name $kept_names {sta::find_instance $name}]
+set_dont_touch $kept_cells
+
+# Nets that no new cell touches keep their buffering too.
+proc kept_nets {} {
+  global block start_cells
+  set start [dict create]
+  foreach name $start_cells {
+    dict set start $name 1
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set touched 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $start [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+    if {!$touched} {
+      lappend nets [sta::find_net [$net getName]]
+    }
+  }
+  return $nets
+}
+
+set held_nets [kept_nets]
+set_dont_touch $held_nets
+estimate_parasitics -placement
+set cells_before [lmap inst [$block getInsts] {$inst getName}]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set design_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getName] ni $cells_before} {
+    lappend design_cells [$inst getName]
+  }
+}
+puts "eco1: [llength $design_cells] cells added by the slew and capacitance repair"
+place_near_loads $design_cells
+set added_cells [concat $added_cells $design_cells]
+eco_place_cells $added_cells
+global_connect
+
 # ---- Route of the change -----------------------------------------------------
 set_global_routing_layer_adjustment $signal_layers $groute_adjustment
 global_route -start_incremental
@@ -194,9 +244,6 @@ eco_route_changed_nets $pins_before $build/reports/eco1_edit_drc.rpt
 # below, since the general repair pads far more endpoints than miss.
 extract_wires eco1_edit
 report_worst_paths eco1_edit
-set kept_names [lmap name $start_cells {if {[$block findInst $name] eq "NULL"} continue; set name}]
-set kept_cells [lmap name $kept_names {sta::find_instance $name}]
-set_dont_touch $kept_cells
 set pins_before [eco_net_pins]
 set cells_before [lmap inst [$block getInsts] {$inst getName}]
 set places_before [dict create]
@@ -204,6 +251,10 @@ foreach inst [$block getInsts] {
   dict set places_before [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
+unset_dont_touch $held_nets
+set held_nets [kept_nets]
+set_dont_touch $held_nets
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 
 # The repair moves a cell now and then, which the cells of release 1.0 must
@@ -259,6 +310,7 @@ for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
 
 # Hold on the routed wires, padded where it is still under the margin
 unset_dont_touch $kept_cells
+unset_dont_touch $held_nets
 eco_close_hold eco1_check $eco_hold_guard $eco_hold_rounds $eco_hold_cell $build/reports/eco1_drc.rpt
 
 # ---- Fill --------------------------------------------------------------------

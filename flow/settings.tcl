@@ -184,9 +184,11 @@ foreach {flavour tag} $flavours {
 }
 
 # ---- ECO ---------------------------------------------------------------------
-# An ECO repairs setup with a margin in hand for the reroute that follows, and
-# pads hold endpoints that are still under the hold margin and guard after
-# routing.
+# An ECO repairs slew, capacitance and setup with margins in hand for the
+# reroute and the sign-off extraction that follow, and pads hold endpoints
+# that are still under the hold margin and guard after routing.
+set eco_slew_margin  30
+set eco_cap_margin   20
 set eco_setup_margin 10
 set eco_setup_rounds 2
 set eco_hold_guard   0.5
