@@ -629,7 +629,7 @@ eco1_model_check: $(ECO1)/source/applied
 eco1_bench: $(ECO1)/design.json
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants
 
-eco1_early: $(ECO1)/final.odb $(ECO1)/design.json
+eco1_early: $(ECO1)/final.odb $(ECO1)/design.json $(ECO1)/synth.v
 	signoff run signoff/$(DESIGN)_eco1.toml --early $(ECO1)/final.def
 
 eco1_equivalence: $(ECO1)/final.odb
@@ -659,7 +659,7 @@ eco1_release_views: eco1_views
 ECO1_OWN_CHECKS = check_routed vt_share check_clock_latency check_clock_latency_signoff check_abutted_path scan_shift \
                   reset_xcheck reset_xcheck_netlist idle_power check_liberty check_abstract
 
-signoff_eco1: final views eco1_views $(ECO1)/design.json
+signoff_eco1: final views eco1_views $(ECO1)/design.json $(ECO1)/synth.v
 	status=0; signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	 $(MAKE) --no-print-directory eco1_netlist_check || status=1; \
 	 $(MAKE) --no-print-directory eco1_views_match || status=1; \

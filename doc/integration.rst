@@ -433,15 +433,17 @@ Item                           Release 1.1 against release 1.0
 ============================== ==============================================
 Views                          views/release_1_1 beside views/release_1_0
 Abstract, pin order            unchanged
-Liberty models                 the arcs listed in runs/release_1_1.rst moved,
-                               most by 1 to 3 ps and at most 26 ps
-                               (the hold of ld_in_data[86], which gained a
-                               hold buffer), and check_liberty holds each
-                               model to flat timing of the ECO's layout
-Insertion delays               within 0.8 ps of section 3's table at every
+Liberty models                 569 of 4,256 tables at SS moved by more than
+                               1 ps (median 3.0 ps, at most 25.8 ps, the hold
+                               of ld_in_data[86], which gained a hold
+                               buffer), listed in runs/release_1_1_liberty.txt;
+                               check_liberty holds each model to flat timing
+                               of the ECO's layout
+Insertion delays               within 0.7 ps of section 3's table at every
                                corner
-Cells                          372 added and 199 removed by the netlist
-                               change, one hold buffer added
+Cells                          383 added and 199 removed: the netlist change
+                               adds 372, slew and setup repair 10, hold
+                               padding 1
 GDS                            changed only where cells were added or
                                removed and where nets were rerouted
 ============================== ==============================================
@@ -452,12 +454,12 @@ are given in the table below in the form of section 3.
 ======= ===== ============================ ============================
 Corner  Clock Late min / mean / max (ps)   Early min / mean / max (ps)
 ======= ===== ============================ ============================
-SS      clk   298.5 / 316.9 / 348.4        256.9 / 271.0 / 302.7
-SS      hclk  226.4 / 228.5 / 230.8        194.8 / 196.8 / 199.8
-TT      clk   231.6 / 242.8 / 265.2        199.6 / 208.3 / 231.2
-TT      hclk  174.5 / 176.4 / 178.8        151.1 / 152.6 / 155.1
-FF      clk   189.7 / 200.4 / 217.3        163.7 / 172.4 / 189.8
-FF      hclk  144.7 / 146.7 / 149.2        125.6 / 127.2 / 130.1
+SS      clk   298.6 / 316.9 / 348.5        257.0 / 271.1 / 302.9
+SS      hclk  226.3 / 228.4 / 230.8        194.8 / 196.7 / 199.8
+TT      clk   231.7 / 242.8 / 265.4        199.7 / 208.3 / 231.3
+TT      hclk  174.4 / 176.3 / 178.7        151.0 / 152.6 / 155.0
+FF      clk   189.8 / 200.4 / 217.4        163.7 / 172.4 / 189.8
+FF      hclk  144.6 / 146.6 / 149.1        125.5 / 127.2 / 130.0
 ======= ===== ============================ ============================
 
 Release 1.0 still rebuilds with ``make final views`` from the same commit,

@@ -16,3 +16,20 @@ hornpipe_mus,setup_slack_ns,0.016321
 hornpipe_mus,synth_cells,82477
 hornpipe_mus,timed_endpoints,87974
 hornpipe_mus,wire_length_um,955442
+hornpipe_mus_eco1,bench_idle_end_ns,4884
+hornpipe_mus_eco1,bench_idle_start_ns,2834
+hornpipe_mus_eco1,bench_selection_cycles,2150
+hornpipe_mus_eco1,bench_turnaround_cycles,17
+hornpipe_mus_eco1,cell_area_um2,15895.2
+hornpipe_mus_eco1,core_area_um2,45677.2
+hornpipe_mus_eco1,die_area_um2,47554.6
+hornpipe_mus_eco1,excepted_endpoints,428
+hornpipe_mus_eco1,exceptions,15
+hornpipe_mus_eco1,hold_slack_ns,0.009747
+hornpipe_mus_eco1,max_delays_ns,17.727
+hornpipe_mus_eco1,period_ns,0.909
+hornpipe_mus_eco1,power_mw,101.129
+hornpipe_mus_eco1,setup_slack_ns,0.009914
+hornpipe_mus_eco1,synth_cells,82010
+hornpipe_mus_eco1,timed_endpoints,87970
+hornpipe_mus_eco1,wire_length_um,959631
