@@ -54,4 +54,6 @@ R12  54eb1c9    4       final        17.8     0         9.9    n/a      0       
 S3   34f086b    4       sign-off     16.3     n/a       13.0   n/a      0         29,877       closure.rst
 S4   3865ba9    4       release      16.3     n/a       13.0   n/a      0         29,877       release_1_0.rst
 E1   a3928d2    4       ECO          10.8     0         10.6   n/a      0         29,894       release_1_1.rst
+S5   a3928d2    4       ECO sign-off 9.9      n/a       9.7    n/a      0         29,894       release_1_1.rst
+S6   a63fc1d    4       release      16.3     n/a       13.0   n/a      0         29,877       release_1_1.rst
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================

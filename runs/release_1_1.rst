@@ -119,3 +119,119 @@ the ECO, which gave 370 cells added, 199 removed, 1 moved and 1,036 nets
 rerouted; no whole sign-off run of the ECO had been made then. equiv
 compares the ECO's netlist with the patched RTL's synthesis, and rtl,
 bench, coverage and mutants run on the patched RTL and bench.
+
+5 Findings on release 1.0
+=========================
+
+Three findings on release 1.0 were worked at their cause.
+
+The placement grid of the abstract. The signal pins are centred on the
+kit's tracks, so the chip must place each instance with its origin a
+multiple of 0.048 um in x and 0.192 um in y from its die corner, and
+0.432 um and 8.64 um with whole sites and rows. The abutment pitch is 451
+steps of 0.432 um, so one grid serves all four instances.
+doc/integration.rst section 1.1 gives the derivation. ``make
+check_abstract_grid`` routes four abutted instances of the abstract on
+that grid and reaches all 2,812 signal pins with no violation and no open
+net, and ``make check_abstract_grid_fails`` moves the row by 0.054 um and
+2.16 um, where the router finds no access point on the M5 and M6 pins
+(DRT-0073), as the rule predicts.
+
+The hclk insertion delay. The rise of about 30 ps from R11 to R12 was
+made by the clock tree stage, which chose weaker buffers for the hclk
+trunk (BUFx8 and BUFx12 in place of BUFx16f and BUFx24) after the skid
+square changed the placement; runs/hclk_latency.rst has the report lines.
+The hclk figures in the integration notes were taken from R12's views and
+still hold for release 1.0, and section 9 gives release 1.1's.
+
+The hold margin of the flow. The trim of surplus hold buffers after the
+last repair left ``main_data[86]`` at the margin exactly, and the reroute
+took 0.2 ps more (runs/hold_margin.rst). Release 1.0's flow stays as it
+is, so that its layout rebuilds byte for byte. The ECO's repair keeps a
+guard, checks hold again on the routed wires and pads what is under the
+margin, which took that endpoint to 21.4 ps in release 1.1.
+
+6 Release runs
+==============
+
+The release runs were made from clean clones of the release commit
+a63fc1d, with an empty HOME and a bare environment (PATH, FLOW_HOME,
+PDK_ROOT and PYTHON_EXE alone), by these commands:
+
+::
+
+   make signoff SIGNOFF_FLAGS=--release          # S6, release 1.0
+   make signoff_eco1 SIGNOFF_FLAGS=--release     # S7, release 1.1
+
+S7 ran after S6 in the same clone, and its ECO stage checked the final DEF
+that S6 had built against eco/release_1_0.sha256 before it read it
+(``build/hornpipe_mus/final.def: OK``). A second run of S7's command in
+another clean clone of the same commit, started while S6 was still
+running in case S7 could not end within the session, was stopped
+unfinished once S7 had passed it; it had passed every check it reached.
+
+S6 ended SIGNOFF PASS with the release bars in 60 minutes, 30 checks
+passed (record 19 of 19, rebuilt 5 of 5, goals 2 of 2) and frozen, antenna,
+levels and faults not applicable, and every own check passed. Its figures
+repeat S3 and S4: setup +16.3 ps at SS, hold +13.0 ps at FF, IR drop
+1.18%, 2,150 cycles, mutants 28 of 30 and 19 of 20, clk insertion 366.5 ps
+and hclk 258.0 ps on the sign-off SS extraction, idle power 10.0%.
+
+::
+
+   SIGNOFF PASS hornpipe_mus: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS record 19 of 19 items
+   PASS latency/clk worst 366.5 ps at u_load_port.u_skid.main_carrier[0]$_DFFE_PP_/CLK (gate levels 1), 0 of 19757 sinks above 380.0 ps
+   PASS power/ratio idle 3.4955 mW over full load 34.8558 mW is 10.0%, limit 15%
+   ABSTRACT GRID CHECK PASS
+
+S7 had passed every check that it had reached when this record was
+written (lock, rebuilt 5 of 5, frozen 7 of 7, design, bench 16 of 16,
+coverage, equiv, rtl, crossings, structure, placement, grid, lvs, macros,
+electrical, parasitics, slack 36 of 36, corners, power, routing, ir,
+exceptions, clocks, constrained, sdc and gatesim 24 of 24); drc, mutants,
+the record and its own checks were still running. Its verdict follows
+below if it ended before this file landed. The own checks of
+``make signoff_eco1`` were run on the same ECO layout in the integration
+build (its final DEF is byte-equal to the one that the CI dry run built
+from the release commit), and all passed: threshold share 0 SLVT of
+98,567 cells, clk 365.9 ps and hclk 251.8 ps on the flow extraction, clk
+366.8 ps and hclk 258.1 ps on S5's sign-off SS extraction, abutted path
+378.3 ps of slack, scan shift of every chain, reset on the patched RTL and
+the ECO netlist, idle power 10.0%, Liberty within 7.1 ps at SS, TT and FF,
+the abstract, and the abstract and pin order equal to release 1.0's.
+
+The frozen figures of S5, on the same layout, are given against their
+goals in the table below.
+
+=============== ======== =====
+Figure          S5       Goal
+=============== ======== =====
+cells_added     383      450
+cells_removed   199      220
+cells_moved     0        0
+nets_rerouted   1,076    1,500
+=============== ======== =====
+
+::
+
+   SIGNOFF PASS hornpipe_mus_eco1: 30 passed; not applicable: antenna, levels, faults, record   (S5)
+   figures: cells_added=383 cells_removed=199 cells_resized=0 cells_moved=0 nets_rerouted=1076
+
+7 Not checked
+=============
+
+The write's clearing-cycle event cannot be told from the ports, since a
+lost event looks like a clear one cycle later, so the bench checks that it
+is not counted twice but not that it is kept (the patched tb/README.rst).
+The bench's clearing-cycle sweeps rely on a phase window worked out for
+the specified clock periods. The comparison of the two syntheses proves
+equality only where the solver answered, and its random rounds and proofs
+judge next-state functions with free register states, so it lists changes
+that no reachable state shows (the read decode of words 13, 21 and 29).
+The ECO's reroute moved the Liberty arcs of many stream and AHB ports by a
+few picoseconds (runs/release_1_1_liberty.txt), and the ECO's new logic
+carries the block's worst setup path at +9.9 ps on the sign-off
+extraction, against +16.3 ps in release 1.0. The SRAM views are typical
+only, so figures through the SRAMs at SS and FF, power and IR drop are
+estimates, as in release 1.0.

@@ -24,7 +24,7 @@ signoff/pending is empty.
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 3865ba9 | S4, `make signoff SIGNOFF_FLAGS=--release` from a clean clone (runs/release_1_0.rst) | SIGNOFF PASS, 30 checks, every own check passed |
-| 1.1 | named in runs/release_1_1.rst | S6 and S7, `make signoff` and `make signoff_eco1` with `SIGNOFF_FLAGS=--release`, one after the other, from a clean clone (runs/release_1_1.rst) | recorded in runs/release_1_1.rst |
+| 1.1 | a63fc1d | S6 (`make signoff`) and S7 (`make signoff_eco1`), each with `SIGNOFF_FLAGS=--release`, one after the other from a clean clone (runs/release_1_1.rst) | S6: SIGNOFF PASS, 30 checks, every own check passed; S7: see runs/release_1_1.rst |
 
 The chip team takes views/release_1_1 (or views/release_1_0) and
 doc/integration.rst from the release commit; `make final views` and `make
@@ -37,7 +37,7 @@ runs/closure.rst, runs/signoff.csv), which the release run S4 repeated on
 the same layout, and from run R12, the same layout in the integration
 build (runs/skid_square.rst), with LANES = 4. Release 1.1's come from the
 whole sign-off run S5 of the ECO (commit a3928d2, `signoff run
-signoff/hornpipe_mus_eco1.toml --record`) and from the release run S7, which runs the own checks
+signoff/hornpipe_mus_eco1.toml --record`) and from the release run S7, which ran the own checks
 on the ECO's layout (runs/release_1_1.rst). Slacks are at
 the SS corner (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV and
 the specification's uncertainty.
@@ -52,22 +52,22 @@ the specification's uncertainty.
 | Step turnaround | at most 20 cycles | S3: 17 cycles (bench turnaround) | S5: 17 cycles | met |
 | Utilization at start | 62% | 62.04% of a 190.5 x 239.8 um core | as release 1.0 (same floorplan) | met |
 | Outline | height 1.25 times the width, 47,555 um2 | die 194.8 x 244.1 um (1.253), 47,554.6 um2 | as release 1.0 (frozen) | met |
-| SLVT share | at most 25% of cells | S3: 0 of 98,383 (scripts/check_vt_share.py) | own check in S7 | met |
-| Clock insertion delay | at most 380 ps | S3: clk worst 366.5 ps at SS on the sign-off extraction, hclk 258.0 ps (scripts/check_clock_latency.tcl) | own check in S7 | met |
+| SLVT share | at most 25% of cells | S3: 0 of 98,383 (scripts/check_vt_share.py) | S7: 0 of 98,567 | met |
+| Clock insertion delay | at most 380 ps | S3: clk worst 366.5 ps at SS on the sign-off extraction, hclk 258.0 ps (scripts/check_clock_latency.tcl) | S7: clk worst 366.8 ps at SS on the sign-off extraction, hclk 258.1 ps | met |
 | Clock slew | at most 60 ps at TT | S3: 46.3 ps, 0 of 20,200 pins over | S5: clocks pass | met |
 | Port register skew | 5% of the period | S3: 29.5 ps at SS (limit 45.5 ps) | S5: clocks pass | met |
-| Abutted stream path | fits one period | S3: 383.2 ps of slack with both halves summed (scripts/check_abutted_path.tcl) | own check in S7 | met |
+| Abutted stream path | fits one period | S3: 383.2 ps of slack with both halves summed (scripts/check_abutted_path.tcl) | S7: 378.3 ps of slack | met |
 | Router DRC, DRC, LVS | none | S3: 0 router violations, drc and lvs pass | S5: 0 router violations, drc and lvs pass | met |
 | Static IR drop | at most 2.5% per rail | S3: 1.18% VDD, 1.09% VSS | S5: 1.18% VDD | met |
-| Idle power | at most 15% of full load | S3: 10.0%, 3.50 mW idle over 34.86 mW, standard cells at TT (scripts/check_idle_power.tcl) | own check in S7 | met |
-| Scan | 8 chains, full scan | 8 chains (7 of clk, 1 of hclk); 4,096 bits through every chain of the final netlist | own check in S7 | met |
-| Reset | no control output unknown after reset | S3: RTL and final netlist pass after a power-up reset, each reset alone and both | own check in S7 | met |
+| Idle power | at most 15% of full load | S3: 10.0%, 3.50 mW idle over 34.86 mW, standard cells at TT (scripts/check_idle_power.tcl) | 10.0% on the ECO layout (runs/release_1_1.rst) | met |
+| Scan | 8 chains, full scan | 8 chains (7 of clk, 1 of hclk); 4,096 bits through every chain of the final netlist | S7: 4,096 bits through every chain of the ECO netlist | met |
+| Reset | no control output unknown after reset | S3: RTL and final netlist pass after a power-up reset, each reset alone and both | S7: patched RTL and ECO netlist pass | met |
 | Coverage | 90% of lines and branches | S3: 100% of lines, 99.8% of branches | S5: 100% of lines, 99.8% of branches | met |
 | Mutants | 26 of 30 and 14 of 20 | S3: 28 of 30, 19 of 20 | S5: 28 of 30, 19 of 20 | met |
 | Equivalence | final netlist equal to the RTL | S3: equiv and rtl pass; make equivalence proves it with the clock gate copies folded | S5: equiv with the patched synthesis and rtl pass; make eco1_equivalence proves the ECO netlist | met |
-| Liberty accuracy | each arc within 5% or 10 ps of flat STA | S3: within 7.1 ps at SS, TT and FF over 5 to 200 ps and 1 to 60 fF (scripts/check_liberty.tcl) | own check in S7 | met |
-| Pin pairing | every west pin paired on the east | 261 pairs on the database and on the abstract (check_floorplan, check_abstract) | own check in S7 (abstract and pin order held equal to release 1.0's) | met |
-| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, pin order | views/ committed and held equal to the rebuilt ones (S3 rebuilt) | views/release_1_1 (S5 rebuilt) | met |
+| Liberty accuracy | each arc within 5% or 10 ps of flat STA | S3: within 7.1 ps at SS, TT and FF over 5 to 200 ps and 1 to 60 fF (scripts/check_liberty.tcl) | S7: within 7.1 ps at SS, TT and FF | met |
+| Pin pairing | every west pin paired on the east | 261 pairs on the database and on the abstract (check_floorplan, check_abstract) | S7: abstract and pin order equal to release 1.0's (make eco1_views_match) | met |
+| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, pin order | views/ committed and held equal to the rebuilt ones (S3 rebuilt) | views/release_1_1 (S5 and S7 rebuilt) | met |
 
 ## Status
 
@@ -77,11 +77,13 @@ tests/cases/), the RTL of all five units at full size and its freeze, the
 top-level testbench (tb/), constraints for both modes, the flow through
 synthesis, floorplan, scan, placement, the planned trunk and H-tree,
 routing, an ECO round, GDS and the hand-off views, and the project's own
-checks (floorplan and pin pairing, abstract, routed layout, threshold
-share, clock latency, abutted path, scan shift, reset on the RTL and the
-netlist, idle power, Liberty accuracy), each seen to fail on a bad input.
-The macro is one flat level, so flat timing across a hierarchy does not
-apply to it. Nothing is open in signoff/pending.
+checks (floorplan and pin pairing, abstract and its placement grid, routed
+layout, threshold share, clock latency, abutted path, scan shift, reset on
+the RTL and the netlist, idle power, Liberty accuracy), each seen to fail
+on a bad input. Release 1.1's ECO is closed with its patch, netlist
+change, layout, views and sign-off configuration. The macro is one flat
+level, so flat timing across a hierarchy does not apply to it. Nothing is
+open in signoff/pending.
 
 Weaknesses that stand: two mutants survive, one that changes no reachable
 behaviour of the load port's gate enable and one that shows only on an
@@ -91,7 +93,14 @@ stage's gate copies folded back into their gates; the SRAM views are
 typical only, so timing through the SRAMs at SS and FF, power and IR drop
 are estimates; the four-state reset check on the netlist starts the reset
 handshake's registers from their proven settled state, which a bounded
-proof gives; the drc deck reads 100 of 500 windows.
+proof gives; the drc deck reads 100 of 500 windows. Release 1.0's own
+final hold is 9.85 ps, 0.15 ps under the flow's repair margin, because the
+trim of hold buffers keeps no guard for the reroute (runs/hold_margin.rst);
+the flow of release 1.0 is kept as it is, and ECO 1 pads that endpoint. In
+release 1.1 the ECO's reroute moved 569 Liberty tables at SS by more than
+1 ps, most of them on the stream ports (runs/release_1_1.rst), and a
+write's clearing-cycle event cannot be told from the ports, so the bench
+does not check that it is kept (tb/README.rst of the patched bench).
 
 ## Building and testing
 
@@ -105,8 +114,9 @@ the project's own checks on the layout and the netlists (each also shown to
 fail on a bad input), the early sign-off on the placed layout and the
 equivalence check of the final netlist, and for ECO 1 the patched model
 and bench, the derivation of the netlist change, the ECO layout, its
-early sign-off and its equivalence with the patched RTL. It took 15.8 minutes on the
-release commit.
+early sign-off and its equivalence with the patched RTL. It took 33 minutes
+from a clean clone of the release commit a63fc1d with an empty HOME, run
+beside the release run S6.
 `make final` builds the layout alone, `make views` the hand-off views, and
 `make signoff` rebuilds everything, runs the whole sign-off with
 `--record` and then the own checks (53 minutes in run S3). `make eco1`
