@@ -189,9 +189,11 @@ S7 had passed every check that it had reached when this record was
 written (lock, rebuilt 5 of 5, frozen 7 of 7, design, bench 16 of 16,
 coverage, equiv, rtl, crossings, structure, placement, grid, lvs, macros,
 electrical, parasitics, slack 36 of 36, corners, power, routing, ir,
-exceptions, clocks, constrained, sdc and gatesim 24 of 24); drc, mutants,
-the record and its own checks were still running. Its verdict follows
-below if it ended before this file landed. The own checks of
+exceptions, clocks, constrained, sdc, gatesim 24 of 24 and drc 3 of 3);
+mutants, the record and its own checks were still running when the work
+had to land, so S7 has no verdict on record and release 1.1 has not been
+through a complete run with the release bars. S5 (``--record``) is its
+last whole sign-off, with SIGNOFF PASS. The own checks of
 ``make signoff_eco1`` were run on the same ECO layout in the integration
 build (its final DEF is byte-equal to the one that the CI dry run built
 from the release commit), and all passed: threshold share 0 SLVT of

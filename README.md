@@ -24,7 +24,7 @@ signoff/pending is empty.
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 3865ba9 | S4, `make signoff SIGNOFF_FLAGS=--release` from a clean clone (runs/release_1_0.rst) | SIGNOFF PASS, 30 checks, every own check passed |
-| 1.1 | a63fc1d | S6 (`make signoff`) and S7 (`make signoff_eco1`), each with `SIGNOFF_FLAGS=--release`, one after the other from a clean clone (runs/release_1_1.rst) | S6: SIGNOFF PASS, 30 checks, every own check passed; S7: see runs/release_1_1.rst |
+| 1.1 | a63fc1d | S6 (`make signoff`) and S7 (`make signoff_eco1`), each with `SIGNOFF_FLAGS=--release`, one after the other from a clean clone (runs/release_1_1.rst) | S6: SIGNOFF PASS, 30 checks, every own check passed; S7: every check it reached passed (drc included), mutants and own checks unfinished at landing; S5 (`--record`): SIGNOFF PASS |
 
 The chip team takes views/release_1_1 (or views/release_1_0) and
 doc/integration.rst from the release commit; `make final views` and `make
