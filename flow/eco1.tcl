@@ -218,15 +218,31 @@ proc kept_nets {} {
 
 set held_nets [kept_nets]
 set_dont_touch $held_nets
-estimate_parasitics -placement
-set cells_before [lmap inst [$block getInsts] {$inst getName}]
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-set design_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst getName] ni $cells_before} {
-    lappend design_cells [$inst getName]
+# The names of the cells, and those that a repair has added since
+proc cell_names {} {
+  global block
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
   }
+  return $names
 }
+
+proc cells_added_since {before} {
+  global block
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added [$inst getName]
+    }
+  }
+  return $added
+}
+
+estimate_parasitics -placement
+set cells_before [cell_names]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set design_cells [cells_added_since $cells_before]
 puts "eco1: [llength $design_cells] cells added by the slew and capacitance repair"
 place_near_loads $design_cells
 set added_cells [concat $added_cells $design_cells]
@@ -245,7 +261,7 @@ eco_route_changed_nets $pins_before $build/reports/eco1_edit_drc.rpt
 extract_wires eco1_edit
 report_worst_paths eco1_edit
 set pins_before [eco_net_pins]
-set cells_before [lmap inst [$block getInsts] {$inst getName}]
+set cells_before [cell_names]
 set places_before [dict create]
 foreach inst [$block getInsts] {
   dict set places_before [$inst getName] [$inst getLocation]
@@ -273,12 +289,7 @@ proc restore_places {} {
 }
 
 restore_places
-set repair_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst getName] ni $cells_before} {
-    lappend repair_cells [$inst getName]
-  }
-}
+set repair_cells [cells_added_since $cells_before]
 puts "eco1: [llength $repair_cells] cells added by repair"
 place_near_loads $repair_cells
 eco_place_cells [concat $added_cells $repair_cells]
@@ -292,16 +303,11 @@ for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
   }
   puts "eco1: setup round $round from [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
   set pins_before [eco_net_pins]
-  set cells_before [lmap inst [$block getInsts] {$inst getName}]
+  set cells_before [cell_names]
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin
   restore_places
-  set round_cells {}
-  foreach inst [$block getInsts] {
-    if {[$inst getName] ni $cells_before} {
-      lappend round_cells [$inst getName]
-    }
-  }
+  set round_cells [cells_added_since $cells_before]
   set repair_cells [concat $repair_cells $round_cells]
   place_near_loads $round_cells
   eco_place_cells [concat $added_cells $repair_cells]
