@@ -562,7 +562,7 @@ signoff: final views
 ECO1       := build/$(DESIGN)_eco1
 ECO1_PATCH := eco/eco1.patch
 ECO1_EDIT  := eco/eco1_netlist.tcl
-ECO1_MAKE   = $(MAKE) --no-print-directory BUILD=$(ECO1) FROZEN_LAYOUT=1 RTL_FILES="$$(ls $(ECO1)/source/rtl/*.v 2> /dev/null)" \
+ECO1_MAKE   = $(MAKE) --no-print-directory BUILD=$(ECO1) FROZEN_LAYOUT=1 RTL_FILES="$$(echo $(ECO1)/source/rtl/*.v)" \
               SIGNOFF_SPEF=build/signoff/$(DESIGN)_eco1/parasitics/SS.spef
 
 ifeq ($(FROZEN_LAYOUT),)
