@@ -56,4 +56,9 @@ S4   3865ba9    4       release      16.3     n/a       13.0   n/a      0       
 E1   a3928d2    4       ECO          10.8     0         10.6   n/a      0         29,894       release_1_1.rst
 S5   a3928d2    4       ECO sign-off 9.9      n/a       9.7    n/a      0         29,894       release_1_1.rst
 S6   a63fc1d    4       release      16.3     n/a       13.0   n/a      0         29,877       release_1_1.rst
+S7   a63fc1d    4       ECO release  n/a      n/a       n/a    n/a      n/a       29,894       release_1_1.rst
+S8   778c30b    4       release      16.3     n/a       13.0   n/a      0         29,877       release_1_1.rst
+S9   778c30b    4       ECO release  9.9      n/a       9.7    n/a      0         29,894       release_1_1.rst
+S10  698a7bb    4       release      16.3     n/a       13.0   n/a      0         29,877       release_1_1.rst
+S11  698a7bb    4       ECO release  9.9      n/a       9.7    n/a      0         29,894       release_1_1.rst
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================

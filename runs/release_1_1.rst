@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release_1_1.rst - release 1.1 by ECO 1 (runs E1, S5 and S6)
+.. release_1_1.rst - release 1.1 by ECO 1 (runs E1 and S5 to S11)
 .. ===========================================================================
 
 =====================================
@@ -154,71 +154,95 @@ margin, which took that endpoint to 21.4 ps in release 1.1.
 6 Release runs
 ==============
 
-The release runs were made from clean clones of the release commit
-a63fc1d, with an empty HOME and a bare environment (PATH, FLOW_HOME,
-PDK_ROOT and PYTHON_EXE alone), by these commands:
+The release runs were made from clean clones of the release commit, with
+an empty HOME and a bare environment (PATH, FLOW_HOME, PDK_ROOT and
+PYTHON_EXE alone), by the two commands below, the second after the first
+in the same clone.
 
 ::
 
-   make signoff SIGNOFF_FLAGS=--release          # S6, release 1.0
-   make signoff_eco1 SIGNOFF_FLAGS=--release     # S7, release 1.1
+   make signoff SIGNOFF_FLAGS=--release          # release 1.0
+   make signoff_eco1 SIGNOFF_FLAGS=--release     # release 1.1
 
-S7 ran after S6 in the same clone, and its ECO stage checked the final DEF
-that S6 had built against eco/release_1_0.sha256 before it read it
-(``build/hornpipe_mus/final.def: OK``). A second run of S7's command in
-another clean clone of the same commit, started while S6 was still
-running in case S7 could not end within the session, was stopped
-unfinished once S7 had passed it; it had passed every check it reached.
+Three pairs of runs were made, as listed in the table below. S8 to S11
+were given ``SIGNOFF_CORES=8`` in place of the default 4. The release
+commit is 698a7bb.
 
-S6 ended SIGNOFF PASS with the release bars in 60 minutes, 30 checks
-passed (record 19 of 19, rebuilt 5 of 5, goals 2 of 2) and frozen, antenna,
-levels and faults not applicable, and every own check passed. Its figures
-repeat S3 and S4: setup +16.3 ps at SS, hold +13.0 ps at FF, IR drop
-1.18%, 2,150 cycles, mutants 28 of 30 and 19 of 20, clk insertion 366.5 ps
-and hclk 258.0 ps on the sign-off SS extraction, idle power 10.0%.
+==== ======== ============ ==================================================
+Run  Commit   Target       Outcome
+==== ======== ============ ==================================================
+S6   a63fc1d  signoff      SIGNOFF PASS, 30 checks, every own check passed,
+                           60 minutes
+S7   a63fc1d  signoff_eco1 stopped unfinished, after every check that it
+                           had reached (lock to drc) had passed
+S8   778c30b  signoff      SIGNOFF PASS, 30 checks, every own check passed,
+                           33 minutes
+S9   778c30b  signoff_eco1 SIGNOFF PASS, 31 checks; the own check
+                           reset_xcheck failed, 40 minutes
+S10  698a7bb  signoff      SIGNOFF PASS, 30 checks, every own check passed,
+                           34 minutes
+S11  698a7bb  signoff_eco1 SIGNOFF PASS, 31 checks, every own check passed,
+                           40 minutes
+==== ======== ============ ==================================================
+
+S9 failed at the Makefile, not at the design. The ECO's sub-makes were
+given the patched RTL files as a listing with one file a line, so the RTL
+reset check's simulator command ended after the first file and the shell
+ran the second as a command (``argmax_tree.v: Permission denied``, make
+error 126). Every other own check passed in S9. Commit 698a7bb passes the
+files on one line. The loop of own checks of ``make signoff_eco1``, run
+alone with that change in S9's clone, then passed, and S10 and S11 made
+the release runs again from a clean clone of 698a7bb.
+
+S10 rebuilt release 1.0's final DEF byte-equal to S4's (sha256
+2891982250...d4bd18), and S11's ECO stage checked it against
+eco/release_1_0.sha256 before it read it (``build/hornpipe_mus/final.def:
+OK``). S11's ECO DEF is byte-equal to the one of S9 and of the
+integration build (sha256 dbef75955f...9bcf3061). S10 ended SIGNOFF PASS
+with the release bars, 30 checks passed (record 19 of 19, rebuilt 5 of 5,
+goals 2 of 2) and frozen, antenna, levels and faults not applicable. Its
+figures repeat S3, S4, S6 and S8: setup +16.3 ps at SS, hold +13.0 ps at
+FF, 2,150 cycles, mutants 28 of 30 and 19 of 20, clk 366.5 ps and hclk
+258.0 ps on the sign-off SS extraction, idle power 10.0%.
 
 ::
 
    SIGNOFF PASS hornpipe_mus: 30 passed; not applicable: frozen, antenna, levels, faults
-   PASS record 19 of 19 items
-   PASS latency/clk worst 366.5 ps at u_load_port.u_skid.main_carrier[0]$_DFFE_PP_/CLK (gate levels 1), 0 of 19757 sinks above 380.0 ps
-   PASS power/ratio idle 3.4955 mW over full load 34.8558 mW is 10.0%, limit 15%
-   ABSTRACT GRID CHECK PASS
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... setup_slack_ns=0.016321 hold_slack_ns=0.013038 ...
 
-S7 had passed every check that it had reached when this record was
-written (lock, rebuilt 5 of 5, frozen 7 of 7, design, bench 16 of 16,
-coverage, equiv, rtl, crossings, structure, placement, grid, lvs, macros,
-electrical, parasitics, slack 36 of 36, corners, power, routing, ir,
-exceptions, clocks, constrained, sdc, gatesim 24 of 24 and drc 3 of 3);
-mutants, the record and its own checks were still running when the work
-had to land, so S7 has no verdict on record and release 1.1 has not been
-through a complete run with the release bars. S5 (``--record``) is its
-last whole sign-off, with SIGNOFF PASS. The own checks of
-``make signoff_eco1`` were run on the same ECO layout in the integration
-build (its final DEF is byte-equal to the one that the CI dry run built
-from the release commit), and all passed: threshold share 0 SLVT of
+S11 ended SIGNOFF PASS with the release bars, 31 checks passed (frozen 7
+of 7, goals 6 of 6, record 19 of 19, rebuilt 5 of 5, bench 16 of 16) and
+antenna, levels and faults not applicable. Its figures repeat S5: setup
++9.9 ps at SS, hold +9.7 ps at FF, IR drop 1.18%, 2,150 cycles, mutants
+28 of 30 and 19 of 20. The netlist change rederived equal to
+eco/eco1_netlist.tcl, the abstract and pin order equalled release 1.0's,
+and every own check passed on the ECO layout: threshold share 0 SLVT of
 98,567 cells, clk 365.9 ps and hclk 251.8 ps on the flow extraction, clk
-366.8 ps and hclk 258.1 ps on S5's sign-off SS extraction, abutted path
-378.3 ps of slack, scan shift of every chain, reset on the patched RTL and
-the ECO netlist, idle power 10.0%, Liberty within 7.1 ps at SS, TT and FF,
-the abstract, and the abstract and pin order equal to release 1.0's.
+366.8 ps and hclk 258.1 ps on the sign-off SS extraction, abutted path
+378.3 ps of slack, 4,096 bits through each of the 8 chains, reset on the
+patched RTL and on the ECO netlist, idle power 10.0%, Liberty within
+7.1 ps at SS, TT and FF, and the abstract.
 
-The frozen figures of S5, on the same layout, are given against their
-goals in the table below.
+::
+
+   SIGNOFF PASS hornpipe_mus_eco1: 31 passed; not applicable: antenna, levels, faults
+   PASS  frozen       7 of 7 items passed, 371 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS latency/clk worst 366.8 ps at u_load_port.u_skid.main_carrier[0]$_DFFE_PP_/CLK (gate levels 1), 0 of 19757 sinks above 380.0 ps
+   PASS power/ratio idle 3.4986 mW over full load 34.9202 mW is 10.0%, limit 15%
+
+The frozen figures of S11 are given against their goals in the table
+below. S5 gave the same figures.
 
 =============== ======== =====
-Figure          S5       Goal
+Figure          S11      Goal
 =============== ======== =====
 cells_added     383      450
 cells_removed   199      220
 cells_moved     0        0
 nets_rerouted   1,076    1,500
 =============== ======== =====
-
-::
-
-   SIGNOFF PASS hornpipe_mus_eco1: 30 passed; not applicable: antenna, levels, faults, record   (S5)
-   figures: cells_added=383 cells_removed=199 cells_resized=0 cells_moved=0 nets_rerouted=1076
 
 7 Not checked
 =============

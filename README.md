@@ -11,7 +11,8 @@ per component carrier, passing the Gram stream from west to east.
 
 The RTL is frozen at commit 5a460b0 (runs/rtl_freeze.rst), with a die of
 194.832 x 244.080 um. The block is **signed off**. Release 1.0 (commit
-3865ba9) passed its release run S4, and release 1.1 is current: release
+3865ba9) passed its release run S4, and release 1.1 (commit 698a7bb),
+which is current, passed its release run S11. Release 1.1 is release
 1.0's routed layout changed by ECO 1, in which a read of FRAME_ERRORS
 clears the counts it returns (runs/release_1_1.rst, doc/integration.rst
 section 9). Release 1.0 still rebuilds from this checkout with `make final
@@ -24,7 +25,7 @@ signoff/pending is empty.
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 3865ba9 | S4, `make signoff SIGNOFF_FLAGS=--release` from a clean clone (runs/release_1_0.rst) | SIGNOFF PASS, 30 checks, every own check passed |
-| 1.1 | a63fc1d | S6 (`make signoff`) and S7 (`make signoff_eco1`), each with `SIGNOFF_FLAGS=--release`, one after the other from a clean clone (runs/release_1_1.rst) | S6: SIGNOFF PASS, 30 checks, every own check passed; S7: every check it reached passed (drc included), mutants and own checks unfinished at landing; S5 (`--record`): SIGNOFF PASS |
+| 1.1 | 698a7bb | S10 (`make signoff`) and S11 (`make signoff_eco1`), each with `SIGNOFF_FLAGS=--release`, one after the other from a clean clone (runs/release_1_1.rst) | S10: SIGNOFF PASS, 30 checks; S11: SIGNOFF PASS, 31 checks; every own check passed in both |
 
 The chip team takes views/release_1_1 (or views/release_1_0) and
 doc/integration.rst from the release commit; `make final views` and `make
@@ -37,12 +38,13 @@ runs/closure.rst, runs/signoff.csv), which the release run S4 repeated on
 the same layout, and from run R12, the same layout in the integration
 build (runs/skid_square.rst), with LANES = 4. Release 1.1's come from the
 whole sign-off run S5 of the ECO (commit a3928d2, `signoff run
-signoff/hornpipe_mus_eco1.toml --record`) and from the release run S7, which ran the own checks
-on the ECO's layout (runs/release_1_1.rst). Slacks are at
+signoff/hornpipe_mus_eco1.toml --record`) and from the release run S11,
+which repeated S5's figures and ran the own checks on the ECO's layout
+(runs/release_1_1.rst). Slacks are at
 the SS corner (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV and
 the specification's uncertainty.
 
-| Target | Limit | Release 1.0 (S3 and R12) | Release 1.1 (S5 and S7) | Status |
+| Target | Limit | Release 1.0 (S3 and R12) | Release 1.1 (S5 and S11) | Status |
 |---|---|---|---|---|
 | Core clock | 1.1 GHz (909 ps) | S3: setup +16.3 ps at SS in func, +4.41 ns in shift | S5: setup +9.9 ps at SS in func, +4.40 ns in shift | met |
 | Hold | no negative slack | S3: +13.0 ps at FF in both modes | S5: +9.7 ps at FF in both modes | met |
@@ -52,22 +54,22 @@ the specification's uncertainty.
 | Step turnaround | at most 20 cycles | S3: 17 cycles (bench turnaround) | S5: 17 cycles | met |
 | Utilization at start | 62% | 62.04% of a 190.5 x 239.8 um core | as release 1.0 (same floorplan) | met |
 | Outline | height 1.25 times the width, 47,555 um2 | die 194.8 x 244.1 um (1.253), 47,554.6 um2 | as release 1.0 (frozen) | met |
-| SLVT share | at most 25% of cells | S3: 0 of 98,383 (scripts/check_vt_share.py) | S7: 0 of 98,567 | met |
-| Clock insertion delay | at most 380 ps | S3: clk worst 366.5 ps at SS on the sign-off extraction, hclk 258.0 ps (scripts/check_clock_latency.tcl) | S7: clk worst 366.8 ps at SS on the sign-off extraction, hclk 258.1 ps | met |
+| SLVT share | at most 25% of cells | S3: 0 of 98,383 (scripts/check_vt_share.py) | S11: 0 of 98,567 | met |
+| Clock insertion delay | at most 380 ps | S3: clk worst 366.5 ps at SS on the sign-off extraction, hclk 258.0 ps (scripts/check_clock_latency.tcl) | S11: clk worst 366.8 ps at SS on the sign-off extraction, hclk 258.1 ps | met |
 | Clock slew | at most 60 ps at TT | S3: 46.3 ps, 0 of 20,200 pins over | S5: clocks pass | met |
 | Port register skew | 5% of the period | S3: 29.5 ps at SS (limit 45.5 ps) | S5: clocks pass | met |
-| Abutted stream path | fits one period | S3: 383.2 ps of slack with both halves summed (scripts/check_abutted_path.tcl) | S7: 378.3 ps of slack | met |
+| Abutted stream path | fits one period | S3: 383.2 ps of slack with both halves summed (scripts/check_abutted_path.tcl) | S11: 378.3 ps of slack | met |
 | Router DRC, DRC, LVS | none | S3: 0 router violations, drc and lvs pass | S5: 0 router violations, drc and lvs pass | met |
 | Static IR drop | at most 2.5% per rail | S3: 1.18% VDD, 1.09% VSS | S5: 1.18% VDD | met |
 | Idle power | at most 15% of full load | S3: 10.0%, 3.50 mW idle over 34.86 mW, standard cells at TT (scripts/check_idle_power.tcl) | 10.0% on the ECO layout (runs/release_1_1.rst) | met |
-| Scan | 8 chains, full scan | 8 chains (7 of clk, 1 of hclk); 4,096 bits through every chain of the final netlist | S7: 4,096 bits through every chain of the ECO netlist | met |
-| Reset | no control output unknown after reset | S3: RTL and final netlist pass after a power-up reset, each reset alone and both | S7: patched RTL and ECO netlist pass | met |
+| Scan | 8 chains, full scan | 8 chains (7 of clk, 1 of hclk); 4,096 bits through every chain of the final netlist | S11: 4,096 bits through every chain of the ECO netlist | met |
+| Reset | no control output unknown after reset | S3: RTL and final netlist pass after a power-up reset, each reset alone and both | S11: patched RTL and ECO netlist pass | met |
 | Coverage | 90% of lines and branches | S3: 100% of lines, 99.8% of branches | S5: 100% of lines, 99.8% of branches | met |
 | Mutants | 26 of 30 and 14 of 20 | S3: 28 of 30, 19 of 20 | S5: 28 of 30, 19 of 20 | met |
 | Equivalence | final netlist equal to the RTL | S3: equiv and rtl pass; make equivalence proves it with the clock gate copies folded | S5: equiv with the patched synthesis and rtl pass; make eco1_equivalence proves the ECO netlist | met |
-| Liberty accuracy | each arc within 5% or 10 ps of flat STA | S3: within 7.1 ps at SS, TT and FF over 5 to 200 ps and 1 to 60 fF (scripts/check_liberty.tcl) | S7: within 7.1 ps at SS, TT and FF | met |
-| Pin pairing | every west pin paired on the east | 261 pairs on the database and on the abstract (check_floorplan, check_abstract) | S7: abstract and pin order equal to release 1.0's (make eco1_views_match) | met |
-| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, pin order | views/ committed and held equal to the rebuilt ones (S3 rebuilt) | views/release_1_1 (S5 and S7 rebuilt) | met |
+| Liberty accuracy | each arc within 5% or 10 ps of flat STA | S3: within 7.1 ps at SS, TT and FF over 5 to 200 ps and 1 to 60 fF (scripts/check_liberty.tcl) | S11: within 7.1 ps at SS, TT and FF | met |
+| Pin pairing | every west pin paired on the east | 261 pairs on the database and on the abstract (check_floorplan, check_abstract) | S11: abstract and pin order equal to release 1.0's (make eco1_views_match) | met |
+| Hand-off views | GDS, LEF, Liberty at SS, TT, FF, pin order | views/ committed and held equal to the rebuilt ones (S3 rebuilt) | views/release_1_1 (S5 and S11 rebuilt) | met |
 
 ## Status
 
