@@ -116,9 +116,8 @@ the project's own checks on the layout and the netlists (each also shown to
 fail on a bad input), the early sign-off on the placed layout and the
 equivalence check of the final netlist, and for ECO 1 the patched model
 and bench, the derivation of the netlist change, the ECO layout, its
-early sign-off and its equivalence with the patched RTL. It took 33 minutes
-from a clean clone of the release commit a63fc1d with an empty HOME, run
-beside the release run S6.
+early sign-off and its equivalence with the patched RTL. It took 24 minutes
+from a clean clone of commit fdfc890 with an empty HOME, run alone.
 `make final` builds the layout alone, `make views` the hand-off views, and
 `make signoff` rebuilds everything, runs the whole sign-off with
 `--record` and then the own checks (53 minutes in run S3). `make eco1`
