@@ -562,7 +562,8 @@ signoff: final views
 ECO1       := build/$(DESIGN)_eco1
 ECO1_PATCH := eco/eco1.patch
 ECO1_EDIT  := eco/eco1_netlist.tcl
-ECO1_MAKE   = $(MAKE) --no-print-directory BUILD=$(ECO1) FROZEN_LAYOUT=1 RTL_FILES="$$(echo $(ECO1)/source/rtl/*.v)" \
+ECO1_RTL    = $$(echo $(ECO1)/source/rtl/*.v)
+ECO1_MAKE   = $(MAKE) --no-print-directory BUILD=$(ECO1) FROZEN_LAYOUT=1 RTL_FILES="$(ECO1_RTL)" \
               SIGNOFF_SPEF=build/signoff/$(DESIGN)_eco1/parasitics/SS.spef
 
 ifeq ($(FROZEN_LAYOUT),)
@@ -584,7 +585,7 @@ $(ECO1)/design.json: $(ECO1)/source/applied
 eco1_synth: $(ECO1)/synth.v
 $(ECO1)/synth.v: BUILD = $(ECO1)
 $(ECO1)/synth.v: $(ECO1)/source/applied tools/synthesize.tcl flow/settings.tcl constraints/func.sdc
-	RTL_FILES="$$(ls $(ECO1)/source/rtl/*.v)" $(SYNTHESIZE) > $(ECO1)/synth.log 2>&1 || { tail -n 20 $(ECO1)/synth.log; exit 1; }
+	RTL_FILES="$(ECO1_RTL)" $(SYNTHESIZE) > $(ECO1)/synth.log 2>&1 || { tail -n 20 $(ECO1)/synth.log; exit 1; }
 
 $(ECO1)/libraries.txt: flow/settings.tcl
 	@mkdir -p $(@D)
