@@ -61,7 +61,7 @@ the specification's uncertainty.
 | Abutted stream path | fits one period | S3: 383.2 ps of slack with both halves summed (scripts/check_abutted_path.tcl) | S11: 378.3 ps of slack | met |
 | Router DRC, DRC, LVS | none | S3: 0 router violations, drc and lvs pass | S5: 0 router violations, drc and lvs pass | met |
 | Static IR drop | at most 2.5% per rail | S3: 1.18% VDD, 1.09% VSS | S5: 1.18% VDD | met |
-| Idle power | at most 15% of full load | S3: 10.0%, 3.50 mW idle over 34.86 mW, standard cells at TT (scripts/check_idle_power.tcl) | 10.0% on the ECO layout (runs/release_1_1.rst) | met |
+| Idle power | at most 15% of full load | S3: 10.0%, 3.50 mW idle over 34.86 mW, standard cells at TT (scripts/check_idle_power.tcl) | S11: 10.0%, 3.50 mW idle over 34.92 mW on the ECO layout | met |
 | Scan | 8 chains, full scan | 8 chains (7 of clk, 1 of hclk); 4,096 bits through every chain of the final netlist | S11: 4,096 bits through every chain of the ECO netlist | met |
 | Reset | no control output unknown after reset | S3: RTL and final netlist pass after a power-up reset, each reset alone and both | S11: patched RTL and ECO netlist pass | met |
 | Coverage | 90% of lines and branches | S3: 100% of lines, 99.8% of branches | S5: 100% of lines, 99.8% of branches | met |
