@@ -5,13 +5,13 @@
 # Run by the layout tool on a routed checkpoint: CHECK_STAGE names it (final by
 # default). Every unrouted signal net, unconnected supply pin, illegal macro,
 # unconstrained endpoint, router violation or negative slack fails, unless
-# signoff/pending lists the flow's own key for it.
+# tb/pending lists the flow's own key for it.
 
 source flow/common.tcl
 source scripts/check_common.tcl
 
 set stage   [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
-set pending [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set pending [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "tb/pending"}]
 
 # Keys of the flow's own rows in the pending list
 set listed {}
