@@ -10,7 +10,8 @@ Hornpipe-MUS selects up to 16 of 64 candidate users for one subband of a
 64T64R massive-MIMO receiver. It factors the candidates' Gram matrix by
 greedy incremental Cholesky decomposition and returns the selected users and
 their factor rows. The block is a flat ASAP7 hard macro clocked at 1.1 GHz,
-with about 80,000 placed cells and 18 SRAM macros. Four instances stand in a
+with about 80,000 placed cells and 18 SRAM macros, and has a 1.2 GHz speed
+grade (section 12). Four instances stand in a
 row in the baseband SoC, one for each component carrier, and the Gram stream
 passes through all four from west to east.
 
@@ -562,3 +563,117 @@ Full scan has 8 chains, stitched by placement after a first global
 placement. Each chain stays in one clock domain, so no lockup latch is
 needed, and no chain ends on a synchronizer's first stage. Clock gates take
 scan_en on their test enable. Scan shift runs at 10 ns.
+
+12 Speed grade 1.2 GHz
+======================
+
+12.1 Scope
+----------
+
+Release 2.0 is a speed grade of release 1.1. It has release 1.1's function,
+RTL, bench and throughput in cycles, and is laid out afresh with the core
+clock at 0.833 ns (1.2 GHz), on release 1.0's die (194.832 x 244.080 um),
+pins, pin order and abstract, so that the chip can place either grade in
+its row of four. Every other target of the specification stands: the
+uncertainty, the port budgets as shares of the period, AHB-Lite at 400 MHz
+with its 1.25 ns budgets, scan shift at 100 MHz, 380 ps of insertion delay,
+25% SLVT, 15% idle power, 2.5% static drop per rail, 8 scan chains and 2,600
+cycles a selection at 4 lanes. The levers are the implementation's:
+synthesis for the period, threshold flavours, sizing, placement and the
+clock trees. The grade's settings stand in flow/grade_1g2.tcl.
+
+12.2 Core clock budgets
+-----------------------
+
+The budgets below are derived at the SS corner with the constraints' 5%
+derates. The OCV of the clock counts 10% of the clock path beyond the point
+that launch and capture share, about 150 ps in a lane tile after the H-tree
+tap. Setup of a scan flop at SS is about 31 ps. The table gives each budget
+at both clocks.
+
+======================================================= ========= =========
+Budget                                                  1.1 GHz   1.2 GHz
+======================================================= ========= =========
+Period (ps)                                             909       833
+Less 30 ps of setup uncertainty                         879       803
+Less clock OCV (15 ps) and setup (31 ps)                833       757
+Register to register, data path at its nominal delay    793       721
+Stream port inside share (35% of the period)            318.2     291.6
+Stream port, less uncertainty and setup                 257.2     230.6
+South port inside share (50%), less uncertainty         424.5     386.5
+SRAM read, after 218 ps x 1.10 and setup, nominal       500       428
+======================================================= ========= =========
+
+Every register-to-register path loses 72 ps of nominal delay, 9% of its
+budget. Release 1.0's worst core paths (the lane's squares and products,
+16 to 19 cells) met 909 ps with 16 to 30 ps to spare and no SLVT cell, so
+they need about 7% more speed from synthesis for the period and from the
+faster flavours.
+
+The stream ports are the hardest class, since the outside keeps 65% of the
+period. Release 1.0's worst west input (ld_in_data into the skid register)
+used 301.9 ps of its 318.2 ps at sign-off (run S3, +16.3 ps), which is
+10.3 ps more than the grade's 291.6 ps. On release 1.1's sign-off
+extraction that path holds the input buffer (62 ps) and three hold buffers
+(132 ps), and its skid register's clock comes 45.7 ps before the register
+from whose arrival the port delays count. Most of that lead is the
+derates, since the port delay counts from that register's late arrival and
+the capture clock counts early, 10% of about 300 ps of latency. At FF the
+same derates put the skid registers after the reference register, and the
+main register's clock, which the buffer ahead of its stream gate delays
+(section 8), comes later still. Hold repair at FF therefore pads the west
+inputs, and each pad counts again at SS, at about 2.5 times its FF delay.
+The grade takes this time back with fewer hold pads on the west inputs and
+with SLVT cells on the port paths, and holds the east outputs to the same
+291.6 ps.
+
+An SRAM read starts 218 ps after the macro's clock, which its 10% derate
+makes 240 ps, so the read data has 428 ps of nominal logic and wire to its
+register at the grade against 500 ps at 1.1 GHz.
+
+12.3 Threshold flavours and idle power
+--------------------------------------
+
+Synthesis maps to LVT and RVT cells only. SLVT cells come from timing
+repair in layout, which swaps a cell to SLVT only on a path that misses.
+Every stage reports the share of SLVT among all standard cells, clock tree
+and hold buffers included, and fails above 25%. The plan is under 15%.
+
+The leakage of a NAND2x1 at TT is 0.10 nW in RVT, 1.0 nW in LVT and
+10.1 nW in SLVT. At 15% of about 100,000 cells, SLVT adds about 0.2 mW of
+leakage at TT to both the idle and the full-load power. Release 1.0's idle
+power was 3.50 mW against 34.86 mW at 1.1 GHz (10.0%). Its dynamic part
+scales by 1.09 at 1.2 GHz, which gives about 4.0 mW against 38.2 mW, or
+10.5%, within the 15% limit. The idle check runs the bench at 0.833 ns.
+
+12.4 Hold
+---------
+
+Hold is checked at FF, where SLVT cells are about 15% faster than LVT, so
+short paths through them need more padding. The flow repairs hold with a
+margin of 11 ps. That is the constraints' 10 ps for flat timing in the
+chip, plus the largest gap seen between the flow's final hold and
+sign-off's, 0.9 ps in release 1.1 (10.6 ps in the flow, 9.7 ps at
+sign-off), rounded up.
+
+12.5 Clock trees
+----------------
+
+The clk tree keeps the planned trunk and H-tree of section 8, whose
+buffers are LVT and whose insertion delay does not depend on the period.
+Release 1.0's worst clk sink was at 366.5 ps at SS on the sign-off
+extraction, within 380 ps. The hclk tree also gets a planned trunk in the
+grade: a BUFx24 beside the south centre Gram pair next to the hclk pin, and
+a second one at the centre of the hclk registers, with the tree builder
+building only below it. In release 1.0 the builder sized the two trunk
+levels itself, and its choice moved the hclk insertion delay by about
+30 ps between two placements (runs/hclk_latency.rst).
+
+12.6 Static IR drop
+-------------------
+
+The macro powers for IR analysis scale with the clock, to 4.36, 2.18, 1.64
+and 1.09 mW, 55.1 mW for the 18 macros against 50.5 mW at 1.1 GHz. The
+standard cells' power scales alike. Release 1.0's drop of 1.18% on VDD and
+1.09% on VSS (run S3) then becomes about 1.29% and 1.19%, within 2.5% per
+rail, on the same grid.
