@@ -118,3 +118,41 @@ DR-22 The budget of 200, 40, 60 and 80 ps left no room for     minor    The buff
       the buffer ahead of each stream gate, and the skid                the latency check and the sign-off port skew check hold     register); sign-off port skew (36.0 ps, limit
       registers behind it are the latest sinks.                         them.                                                       45.5 ps)
 ===== ======================================================== ======== ========================================================== ================================================
+
+4 Review of the 1.2 GHz speed grade
+===================================
+
+The grade's section of the specification (section 12) was read from the
+requirements, that section and the grade's limits alone, with the kit's
+Liberty files to check figures. Its faults are listed in the table below.
+The budgets of its table were recomputed and held, apart from the SRAM row.
+
+===== ======================================================== ======== ========================================================== ================================================
+ID    Failing case                                             Severity Fix                                                        Covered by
+===== ======================================================== ======== ========================================================== ================================================
+DR-23 Neither lever of the plan closes the stream ports' 10 ps serious  The levers are measured in layout, not argued: each trial  sign-off slack on ld_in_* and ld_out_* at SS
+      shortfall: a hold pad taken out comes back, since FF              records the west-input and east-output classes (runs/      and FF (run G1: setup and hold met); own
+      hold does not follow the period, and an SLVT input                grade_1g2.rst), and the grade is held by sign-off's port   abutted path check at 0.833 ns
+      buffer gains 10.4 ps at SS but costs 8.9 ps of hold               budgets and the abutted path check at its period.
+      repair, about 1.5 ps net.
+DR-24 The hold margin of 11 ps was said to hold the            serious  The 10 ps is the flow's margin for flat timing in the      sign-off hold at FF and SS (run G1); the west
+      constraints' 10 ps, which the hold uncertainty already            chip, beyond the hold uncertainty; the text now says so.    input class at SS in each trial
+      covers, so about 20 ps stands above the bare check, and           It is kept, since flat timing in the chip reads hold
+      the extra 10 ps at FF costs about 18 ps at SS on a                inside a block a few ps worse, and the trials meet the
+      west input.                                                       west inputs with it.
+DR-25 A hold pad was said to cost 2.5 times its FF delay at    minor    The text says about twice, which the kit's buffers give    specification 12.2
+      SS; the kit's buffers give 1.6 to 1.8, about 2 with               with the derates.
+      the derates.
+DR-26 The SRAM row (500 and 428 ps) did not follow from its    minor    Recomputed as 565 and 492 ps, with the constraints' 10%    specification 12.2; sign-off notes on the
+      own inputs, and it rests on a typical-only view.                  derate on the SRAMs, and marked as an estimate.            typical-only SRAM views
+DR-27 Paths between lane tiles (the factor-row and stall       minor    A row for paths between tiles (707 ps) is added.           sign-off setup slack at SS, in which these
+      broadcasts) share less clock path, so 30 ps of OCV                                                                            paths are timed with the layout's OCV
+      leaves 707 ps, 14 ps below the table's 721 ps.
+DR-28 The plan checked hold at FF alone, while sign-off        minor    Hold is repaired and checked at SS and FF, as the text     sign-off hold slack at SS, TT and FF (run G1)
+      checks SS and FF.                                                 now says.
+DR-29 Figures named no run, and a run record was cited by its  minor    Each figure names its run, and the record is cited by      specification 12
+      file name.                                                        title and section.
+DR-30 The limits give the stream ports 35%, which as an        minor    The section says that 35% is the share inside the macro,   sign-off sdc check on the constraints' port
+      external delay would leave 65% inside each instance and           since the constraints give the outside 65%                 delays
+      130% of the period across an abutment.                            (section 9).
+===== ======================================================== ======== ========================================================== ================================================

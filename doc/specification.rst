@@ -588,7 +588,9 @@ clock trees. The grade's settings stand in flow/grade_1g2.tcl.
 The budgets below are derived at the SS corner with the constraints' 5%
 derates. The OCV of the clock counts 10% of the clock path beyond the point
 that launch and capture share, about 150 ps in a lane tile after the H-tree
-tap. Setup of a scan flop at SS is about 31 ps. The table gives each budget
+tap and about 300 ps between tiles. Setup of a scan flop at SS is about
+31 ps. The stream ports' 35% is the share inside the macro, since the
+constraints give the outside 65% (section 9). The table gives each budget
 at both clocks.
 
 ======================================================= ========= =========
@@ -598,10 +600,11 @@ Period (ps)                                             909       833
 Less 30 ps of setup uncertainty                         879       803
 Less clock OCV (15 ps) and setup (31 ps)                833       757
 Register to register, data path at its nominal delay    793       721
+Register to register between lane tiles (30 ps OCV)     779       707
 Stream port inside share (35% of the period)            318.2     291.6
 Stream port, less uncertainty and setup                 257.2     230.6
 South port inside share (50%), less uncertainty         424.5     386.5
-SRAM read, after 218 ps x 1.10 and setup, nominal       500       428
+SRAM read, after 218 ps x 1.10, OCV and setup, nominal  565       492
 ======================================================= ========= =========
 
 Every register-to-register path loses 72 ps of nominal delay, 9% of its
@@ -614,7 +617,7 @@ The stream ports are the hardest class, since the outside keeps 65% of the
 period. Release 1.0's worst west input (ld_in_data into the skid register)
 used 301.9 ps of its 318.2 ps at sign-off (run S3, +16.3 ps), which is
 10.3 ps more than the grade's 291.6 ps. On release 1.1's sign-off
-extraction that path holds the input buffer (62 ps) and three hold buffers
+extraction (run S11) that path holds the input buffer (62 ps) and three hold buffers
 (132 ps), and its skid register's clock comes 45.7 ps before the register
 from whose arrival the port delays count. Most of that lead is the
 derates, since the port delay counts from that register's late arrival and
@@ -622,14 +625,16 @@ the capture clock counts early, 10% of about 300 ps of latency. At FF the
 same derates put the skid registers after the reference register, and the
 main register's clock, which the buffer ahead of its stream gate delays
 (section 8), comes later still. Hold repair at FF therefore pads the west
-inputs, and each pad counts again at SS, at about 2.5 times its FF delay.
+inputs, and each pad counts again at SS, at about twice its FF delay.
 The grade takes this time back with fewer hold pads on the west inputs and
 with SLVT cells on the port paths, and holds the east outputs to the same
 291.6 ps.
 
-An SRAM read starts 218 ps after the macro's clock, which its 10% derate
-makes 240 ps, so the read data has 428 ps of nominal logic and wire to its
-register at the grade against 500 ps at 1.1 GHz.
+An SRAM read starts 218 ps after the macro's clock, which the constraints'
+10% derate on the SRAMs makes 240 ps, so the read data has 492 ps of
+nominal logic and wire to its register at the grade against 565 ps at
+1.1 GHz. The SRAM views are typical only, so these two figures are
+estimates.
 
 12.3 Threshold flavours and idle power
 --------------------------------------
@@ -642,19 +647,21 @@ and hold buffers included, and fails above 25%. The plan is under 15%.
 The leakage of a NAND2x1 at TT is 0.10 nW in RVT, 1.0 nW in LVT and
 10.1 nW in SLVT. At 15% of about 100,000 cells, SLVT adds about 0.2 mW of
 leakage at TT to both the idle and the full-load power. Release 1.0's idle
-power was 3.50 mW against 34.86 mW at 1.1 GHz (10.0%). Its dynamic part
+power was 3.50 mW against 34.86 mW at 1.1 GHz (10.0%, run S3). Its dynamic part
 scales by 1.09 at 1.2 GHz, which gives about 4.0 mW against 38.2 mW, or
 10.5%, within the 15% limit. The idle check runs the bench at 0.833 ns.
 
 12.4 Hold
 ---------
 
-Hold is checked at FF, where SLVT cells are about 15% faster than LVT, so
-short paths through them need more padding. The flow repairs hold with a
-margin of 11 ps. That is the constraints' 10 ps for flat timing in the
-chip, plus the largest gap seen between the flow's final hold and
-sign-off's, 0.9 ps in release 1.1 (10.6 ps in the flow, 9.7 ps at
-sign-off), rounded up.
+Hold is repaired and checked at SS and FF. It binds at FF, where SLVT
+cells are about 15% faster than LVT, so short paths through them need more
+padding. The flow repairs hold with a margin of 11 ps beyond the
+constraints' 10 ps of hold uncertainty. It is the flow's 10 ps for flat
+timing in the chip, which reads hold inside a block a few ps worse than the
+block alone, plus the largest gap seen between the flow's final hold and
+sign-off's, 0.9 ps in release 1.1 (10.6 ps in the ECO stage, 9.7 ps at
+sign-off in run S5), rounded up.
 
 12.5 Clock trees
 ----------------
@@ -662,12 +669,13 @@ sign-off), rounded up.
 The clk tree keeps the planned trunk and H-tree of section 8, whose
 buffers are LVT and whose insertion delay does not depend on the period.
 Release 1.0's worst clk sink was at 366.5 ps at SS on the sign-off
-extraction, within 380 ps. The hclk tree also gets a planned trunk in the
+extraction (run S3), within 380 ps. The hclk tree also gets a planned trunk in the
 grade: a BUFx24 beside the south centre Gram pair next to the hclk pin, and
 a second one at the centre of the hclk registers, with the tree builder
 building only below it. In release 1.0 the builder sized the two trunk
 levels itself, and its choice moved the hclk insertion delay by about
-30 ps between two placements (runs/hclk_latency.rst).
+30 ps between two placements (run record "hclk insertion delay from R11 to
+R12", section 1).
 
 12.6 Static IR drop
 -------------------
