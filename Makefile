@@ -8,11 +8,11 @@ include tools/simulate.mk
 DESIGN    := hornpipe_mus
 BUILD     ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
-export BUILD RTL_FILES
+export BUILD RTL_FILES FLOW_GRADE
 
 .PHONY: all synth floorplan scan gplace stitch place cts groute route eco final images early equivalence fold_gate_copies_fails \
         check_floorplan check_floorplan_fails check_routed check_routed_fails vt_share vt_share_fails \
-        model_check bench ci signoff check_clock_latency check_clock_latency_fails \
+        model_check bench ci ci_main signoff check_clock_latency check_clock_latency_fails \
         check_abutted_path check_abutted_path_fails scan_shift scan_shift_fails reset_xcheck check_clock_latency_signoff \
         reset_xcheck_fails reset_handshake_proof reset_handshake_proof_fails reset_xcheck_netlist \
         reset_xcheck_netlist_fails idle_power idle_power_fails tool_versions clean FORCE
@@ -31,8 +31,9 @@ ifeq ($(FROZEN_LAYOUT),)
 # it differs.
 settings = awk '/^\# ---- /{keep = /Design|Kit|$(1)/} keep' flow/settings.tcl
 
-layout_inputs    := tools/tools.mk flow/common.tcl constraints/func.sdc
-synth_inputs     := tools/tools.mk tools/synthesize.tcl constraints/func.sdc
+grade_inputs     := $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl)
+layout_inputs    := tools/tools.mk flow/common.tcl constraints/func.sdc $(grade_inputs)
+synth_inputs     := tools/tools.mk tools/synthesize.tcl constraints/func.sdc $(grade_inputs)
 floorplan_inputs := $(layout_inputs) flow/floorplan.tcl $(BUILD)/synth.v
 scan_inputs      := $(layout_inputs) flow/scan_swap.tcl $(BUILD)/floorplan.odb
 gplace_inputs    := $(layout_inputs) flow/global_place.tcl $(BUILD)/scan.odb
@@ -194,7 +195,7 @@ check_floorplan_fails:
 
 # ---- Routed layout check -----------------------------------------------------
 # Unrouted nets, open supplies, illegal macros, router violations and negative
-# slack fail, unless signoff/pending lists the flow's own key; the check must
+# slack fail, unless tb/pending lists the flow's own key; the check must
 # also fail on a layout that is placed but not routed.
 check_routed: $(BUILD)/final.odb
 	$(LAYOUT) scripts/check_routed.tcl | grep -E '^(PASS|FAIL|ROUTED) '; test $${PIPESTATUS[0]} -eq 0
@@ -346,10 +347,11 @@ reset_xcheck_netlist_fails: $(BUILD)/final.odb
 # idle one.
 include tools/power.mk
 
-LANES     := $(shell awk '$$1 == "set" && $$2 == "lanes" {print $$3}' flow/settings.tcl)
+BENCH_PERIOD ?=
+LANES        := $(shell awk '$$1 == "set" && $$2 == "lanes" {print $$3}' flow/settings.tcl)
 
 $(POWER_DIR)/%.vcd: $(POWER_DIR)/netlist/netlist.v tb/power/activity_dump.sv
-	@$(call POWER_ACTIVITY,$(POWER_DIR)/netlist,+test=$* +lanes=$(LANES),$@) > $(POWER_DIR)/$*.log 2>&1; \
+	@$(call POWER_ACTIVITY,$(POWER_DIR)/netlist,+test=$* +lanes=$(LANES) $(BENCH_PERIOD),$@) > $(POWER_DIR)/$*.log 2>&1; \
 	 status=$$?; grep -E '^(FIGURE|WINDOW|BENCH)' $(POWER_DIR)/$*.log; \
 	 test $$status -eq 0 && grep -q '^BENCH PASS' $(POWER_DIR)/$*.log
 
@@ -526,7 +528,15 @@ release_views: $(addprefix $(VIEWS)/,$(RELEASE_FILES))
 # early sign-off on the placed layout, and the equivalence of the final
 # netlist with the RTL; then ECO 1's patched bench, its netlist change, its
 # layout, early sign-off and equivalence with the patched RTL.
-ci: model_check bench $(BUILD)/final.gds check_routed check_routed_fails check_floorplan \
+# The speed grade's flow, with its routed-layout check, early sign-off and
+# equivalence, runs beside the rest, and its log follows at the end.
+ci:
+	@mkdir -p $(G1G2)
+	@$(MAKE) --no-print-directory grade_ci > $(G1G2)/ci.log 2>&1 & grade=$$!; \
+	 status=0; $(MAKE) --no-print-directory ci_main || status=1; \
+	 wait $$grade || status=1; cat $(G1G2)/ci.log; exit $$status
+
+ci_main: model_check bench $(BUILD)/final.gds check_routed check_routed_fails check_floorplan \
     check_floorplan_fails vt_share vt_share_fails check_abutted_path check_abutted_path_fails \
     check_clock_latency check_clock_latency_fails scan_shift scan_shift_fails reset_xcheck reset_xcheck_fails \
     reset_handshake_proof_fails reset_xcheck_netlist reset_xcheck_netlist_fails idle_power idle_power_fails \
@@ -665,6 +675,69 @@ signoff_eco1: final views eco1_views $(ECO1)/design.json $(ECO1)/synth.v
 	 $(MAKE) --no-print-directory eco1_netlist_check || status=1; \
 	 $(MAKE) --no-print-directory eco1_views_match || status=1; \
 	 for check in $(ECO1_OWN_CHECKS); do $(ECO1_MAKE) $$check || status=1; done; \
+	 exit $$status
+
+# ---- Speed grade 1.2 GHz -----------------------------------------------------
+# Release 2.0 lays out release 1.1's RTL (the ECO's patched copy) afresh at
+# 0.833 ns, on release 1.0's outline and pins, with the settings of
+# flow/grade_1g2.tcl. The flow's stages and the project's checks run in a
+# sub-make on the grade's build folder.
+.PHONY: grade_ci grade_synth grade grade_final grade_views grade_early grade_equivalence grade_checks grade_release_views \
+        grade_views_match signoff_1g2
+
+G1G2      := build/$(DESIGN)_1g2
+G1G2_MAKE  = $(MAKE) --no-print-directory BUILD=$(G1G2) FLOW_GRADE=1g2 RTL_FILES="$(ECO1_RTL)" \
+             BENCH_PERIOD=+period_ns=0.833 SIGNOFF_SPEF=build/signoff/$(DESIGN)_1g2/parasitics/SS.spef
+
+# The patched copy's design file with the grade's core period
+$(G1G2)/design.json: $(ECO1)/design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  [c.update(period_ns=0.833, target_ns=0.833) for c in d["clocks"] if c["port"] == "clk"]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
+
+grade_synth: $(ECO1)/source/applied
+	@$(G1G2_MAKE) synth
+
+grade: $(ECO1)/source/applied
+	@$(G1G2_MAKE) $(G1G2)/final.gds
+
+grade_final: grade
+	@$(G1G2_MAKE) final
+
+grade_views: grade
+	@$(G1G2_MAKE) views
+
+grade_early: grade $(G1G2)/design.json
+	signoff run signoff/$(DESIGN)_1g2.toml --early $(G1G2)/place.def
+
+grade_equivalence: grade
+	@$(G1G2_MAKE) equivalence
+
+# The grade keeps release 1.0's abstract byte for byte and its pin order row
+# for row.
+grade_ci: grade_early grade_equivalence
+	@$(G1G2_MAKE) check_routed
+
+grade_views_match: grade_views
+	@cmp views/release_1_0/$(DESIGN).lef $(G1G2)/views/$(DESIGN).lef && echo "PASS abstract equal to release 1.0's"
+	@$(call same_pins,views/release_1_0/$(DESIGN)_pins.csv,$(G1G2)/views/$(DESIGN)_pins.csv) \
+	  && echo "PASS pin order equal to release 1.0's"
+
+grade_release_views: grade_views
+	@mkdir -p views/release_2_0
+	cp $(addprefix $(G1G2)/views/,$(RELEASE_FILES)) views/release_2_0/
+
+# The grade's sign-off mirrors make signoff; the abstract grid test runs on
+# the grade's abstract.
+G1G2_OWN_CHECKS = $(filter-out check_abstract_grid,$(OWN_CHECKS))
+
+signoff_1g2: grade_final grade_views $(G1G2)/design.json
+	status=0; signoff run signoff/$(DESIGN)_1g2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	 $(MAKE) --no-print-directory grade_views_match || status=1; \
+	 for check in $(G1G2_OWN_CHECKS); do $(G1G2_MAKE) $$check || status=1; done; \
+	 GRID_LEF=$(G1G2)/views/$(DESIGN).lef GRID_LIBERTY=$(G1G2)/views/$(DESIGN)_TT.lib \
+	   $(G1G2_MAKE) RELEASED_LEF=$(G1G2)/views/$(DESIGN).lef RELEASED_LIB=$(G1G2)/views/$(DESIGN)_TT.lib check_abstract_grid || status=1; \
 	 exit $$status
 
 endif

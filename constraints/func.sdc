@@ -3,7 +3,8 @@
 # ==============================================================================
 
 # ---- Clocks ------------------------------------------------------------------
-set clk_period  909
+# A speed grade gives its core period in CLK_PERIOD_PS; 909 ps is 1.1 GHz.
+set clk_period  [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : 909}]
 set hclk_period 2500
 
 create_clock -name clk  -period $clk_period  [get_ports clk]

@@ -189,10 +189,47 @@ foreach iterm [$clock_port_net getITerms] {
   $iterm disconnect
   $iterm connect [dict get $taps $region]
 }
+
+# ---- Planned hclk trunk ------------------------------------------------------
+# Where the settings name an hclk trunk buffer, a first buffer stands beside
+# the Gram macro over the hclk pin and a second at the centre of the hclk
+# sinks, which all move to it. The tree builder then builds below the second
+# alone, and the trunk's sizes no longer follow small moves of the placement.
+if {[info exists hclk_trunk_buffer]} {
+  set hclk_pin [$block findBTerm $fabric_clock_port]
+  set hclk_port_net [$hclk_pin getNet]
+  set hclk_pin_x [expr {[[$hclk_pin getBBox] xCenter] / double($dbu)}]
+  set hclk_trunk_x [expr {$hclk_pin_x + 2.0}]
+  foreach pair $south_grams {
+    lassign $pair west east
+    if {$west < $hclk_pin_x && $hclk_pin_x <= $east} {
+      set hclk_trunk_x [expr {$east + 2.0}]
+    }
+  }
+  set sinks {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$hclk_port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x / double($dbu)}]
+      set sum_y [expr {$sum_y + $y / double($dbu)}]
+      lappend sinks $iterm
+    }
+  }
+  set hclk_trunk [plan_buffer hclk_trunk $hclk_trunk_buffer $hclk_port_net $hclk_trunk_x [expr {$core_bottom + 1.0}]]
+  set hclk_root [plan_buffer hclk_root $hclk_trunk_buffer $hclk_trunk \
+    [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $hclk_root
+  }
+  puts "clock_tree: planned hclk trunk to [llength $sinks] sinks"
+}
 global_connect
 detailed_placement -max_displacement $detail_max_displacement
 
-set plan_cells [get_cells htree_*]
+set plan_cells [get_cells -quiet {htree_* hclk_trunk hclk_root}]
 set_dont_touch $plan_cells
 foreach net $clock_plan_nets {
   set_dont_touch [get_nets $net]
@@ -242,16 +279,24 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 # The builder also puts a root buffer between the clk pin and the trunk
 # buffer, which stand a few microns apart. It adds 25 ps to every clk sink
-# and is taken out by hand, since the resizer keeps a buffer on a port.
-set port_loads [lmap iterm [$clock_port_net getITerms] {$iterm getInst}]
-if {[llength $port_loads] == 1 && [[lindex $port_loads 0] getName] ne "htree_trunk"} {
-  set root [lindex $port_loads 0]
-  set root_clock [[$root findITerm Y] getNet]
-  unset_dont_touch [get_cells htree_trunk]
-  [[$block findInst htree_trunk] findITerm A] connect $clock_port_net
-  set_dont_touch [get_cells htree_trunk]
-  odb::dbInst_destroy $root
-  odb::dbNet_destroy $root_clock
+# and is taken out by hand, since the resizer keeps a buffer on a port. The
+# planned hclk trunk gets the same.
+proc remove_root_buffer {port_net trunk_name} {
+  global block
+  set port_loads [lmap iterm [$port_net getITerms] {$iterm getInst}]
+  if {[llength $port_loads] == 1 && [[lindex $port_loads 0] getName] ne $trunk_name} {
+    set root [lindex $port_loads 0]
+    set root_clock [[$root findITerm Y] getNet]
+    unset_dont_touch [get_cells $trunk_name]
+    [[$block findInst $trunk_name] findITerm A] connect $port_net
+    set_dont_touch [get_cells $trunk_name]
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_clock
+  }
+}
+remove_root_buffer $clock_port_net htree_trunk
+if {[info exists hclk_trunk_buffer]} {
+  remove_root_buffer $hclk_port_net hclk_trunk
 }
 
 # Planned nets: M6 and M7 (global_route.tcl) at twice the width and spacing

@@ -71,6 +71,10 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 set core_width  [snap $core_width $x_step]
 set core_height [snap $core_height $y_step]
+# A speed grade keeps the frozen outline of release 1.0 (frozen_core_size).
+if {[info exists frozen_core_size]} {
+  lassign $frozen_core_size core_width core_height
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

@@ -58,6 +58,7 @@ set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DH
 
 # ---- Synthesis ---------------------------------------------------------------
 set synth_effort         medium
+set synth_dont_use       $dont_use
 set clock_gate_cell      ICGx4_ASAP7_75t_R
 set clock_gate_min_bits  8
 set synth_netlist        $build/synth.v
@@ -149,6 +150,7 @@ set clock_max_skew       30
 set clock_max_slew       60
 set max_gate_levels      2
 set sram_clock_port      clk
+set fabric_clock_port    hclk
 set clock_plan_nets      {htree_trunk_clock htree_bar_clock htree_arm_west_clock htree_arm_east_clock}
 set clock_plan_layers    M6-M7
 set head_gate_min_loads  16
@@ -194,3 +196,10 @@ set eco_setup_rounds 2
 set eco_hold_guard   0.5
 set eco_hold_rounds  2
 set eco_hold_cell    BUFx2_ASAP7_75t_R
+
+# ---- Speed grade -------------------------------------------------------------
+# A speed grade (FLOW_GRADE) replaces settings above, stage by stage, from a
+# file of its own.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source flow/grade_$::env(FLOW_GRADE).tcl
+}
