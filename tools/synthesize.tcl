@@ -11,7 +11,7 @@ set_thread_count $threads
 
 # ---- Libraries ---------------------------------------------------------------
 # Standard cells first, since the first library sets the units (ps, fF).
-read_liberty -dont_use $synth_dont_use {*}$slow_libs
+read_liberty -dont_use $dont_use {*}$slow_libs
 read_liberty {*}$macro_libs
 read_lef $tech_lef
 read_lef {*}$cell_lefs {*}$macro_lefs
