@@ -130,16 +130,16 @@ The budgets of its table were recomputed and held, apart from the SRAM row.
 ===== ======================================================== ======== ========================================================== ================================================
 ID    Failing case                                             Severity Fix                                                        Covered by
 ===== ======================================================== ======== ========================================================== ================================================
-DR-23 Neither lever of the plan closes the stream ports' 10 ps serious  The levers are measured in layout, not argued: each trial  sign-off slack on ld_in_* and ld_out_* at SS
-      shortfall: a hold pad taken out comes back, since FF              records the west-input and east-output classes (runs/      and FF (run G1: setup and hold met); own
-      hold does not follow the period, and an SLVT input                grade_1g2.rst), and the grade is held by sign-off's port   abutted path check at 0.833 ns
-      buffer gains 10.4 ps at SS but costs 8.9 ps of hold               budgets and the abutted path check at its period.
-      repair, about 1.5 ps net.
-DR-24 The hold margin of 11 ps was said to hold the            serious  The 10 ps is the flow's margin for flat timing in the      sign-off hold at FF and SS (run G1); the west
-      constraints' 10 ps, which the hold uncertainty already            chip, beyond the hold uncertainty; the text now says so.    input class at SS in each trial
-      covers, so about 20 ps stands above the bare check, and           It is kept, since flat timing in the chip reads hold
-      the extra 10 ps at FF costs about 18 ps at SS on a                inside a block a few ps worse, and the trials meet the
-      west input.                                                       west inputs with it.
+DR-23 Neither lever of the plan closes the stream ports' 10 ps serious  The levers are measured in layout, not argued: each trial  sign-off slack on ld_in_* and ld_out_* at SS and
+      shortfall: a hold pad taken out comes back, since FF              records the west-input and east-output classes (run record FF (trials G1 to G5); own abutted path check at
+      hold does not follow the period, and an SLVT input                "Speed grade 1.2 GHz trials"), and the grade is held by    0.833 ns
+      buffer gains 10.4 ps at SS but costs 8.9 ps of hold               sign-off's port budgets and the abutted path check at its
+      repair, about 1.5 ps net.                                         period.
+DR-24 The hold margin of 11 ps was said to hold the            serious  The text now says what the margin holds: flat timing in    sign-off hold at SS and FF, and the west input
+      constraints' 10 ps, which the hold uncertainty already            the chip (4 to 6 ps) and the flow's gap to sign-off (0.9   class at SS in each trial (run record "Speed
+      covers, so about 20 ps stands above the bare check, and           ps). The grade repairs hold to 7 ps beyond the uncertainty grade 1.2 GHz trials")
+      the extra 10 ps at FF costs about 18 ps at SS on a west           from trial G5 on; release 1.0's flow keeps 10 ps.
+      input.
 DR-25 A hold pad was said to cost 2.5 times its FF delay at    minor    The text says about twice, which the kit's buffers give    specification 12.2
       SS; the kit's buffers give 1.6 to 1.8, about 2 with               with the derates.
       the derates.

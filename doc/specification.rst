@@ -626,9 +626,10 @@ same derates put the skid registers after the reference register, and the
 main register's clock, which the buffer ahead of its stream gate delays
 (section 8), comes later still. Hold repair at FF therefore pads the west
 inputs, and each pad counts again at SS, at about twice its FF delay.
-The grade takes this time back with fewer hold pads on the west inputs and
-with SLVT cells on the port paths, and holds the east outputs to the same
-291.6 ps.
+The grade meets the port budgets with synthesis at high effort and LVT
+cells on the port paths, and holds the east outputs to the same 291.6 ps.
+The worst path of each class in each trial is given in the run record
+"Speed grade 1.2 GHz trials".
 
 An SRAM read starts 218 ps after the macro's clock, which the constraints'
 10% derate on the SRAMs makes 240 ps, so the read data has 492 ps of
@@ -639,29 +640,34 @@ estimates.
 12.3 Threshold flavours and idle power
 --------------------------------------
 
-Synthesis maps to LVT and RVT cells only. SLVT cells come from timing
-repair in layout, which swaps a cell to SLVT only on a path that misses.
-Every stage reports the share of SLVT among all standard cells, clock tree
-and hold buffers included, and fails above 25%. The plan is under 15%.
+The grade uses LVT and RVT cells, as release 1.0 does, and no SLVT cell.
+SLVT was planned for the paths that miss, within 25% of all standard
+cells, and the first two trials took 7.8% to 8.7%. The abstract lists the
+implant layers in use, so that any SLVT cell adds obstructions on SLVTN
+and SLVTP, and the abstract no longer equals release 1.0's. Synthesis at
+high effort met the period with LVT and RVT alone (trial G3), so the grade
+keeps the SLVT lever for a faster grade. The flow still reports the SLVT
+share at every stage and fails above 25%.
 
-The leakage of a NAND2x1 at TT is 0.10 nW in RVT, 1.0 nW in LVT and
-10.1 nW in SLVT. At 15% of about 100,000 cells, SLVT adds about 0.2 mW of
-leakage at TT to both the idle and the full-load power. Release 1.0's idle
-power was 3.50 mW against 34.86 mW at 1.1 GHz (10.0%, run S3). Its dynamic part
-scales by 1.09 at 1.2 GHz, which gives about 4.0 mW against 38.2 mW, or
-10.5%, within the 15% limit. The idle check runs the bench at 0.833 ns.
+The leakage of a NAND2x1 at TT is 0.10 nW in RVT and 1.0 nW in LVT, so the
+grade's larger LVT share (34% against 27%) adds little leakage. Release
+1.0's idle power was 3.50 mW against 34.86 mW at 1.1 GHz (10.0%, run S3).
+Its dynamic part scales by 1.09 at 1.2 GHz, which gives about 3.8 mW
+against 38.0 mW, or about 10%, within the 15% limit. The idle check runs
+the bench at 0.833 ns.
 
 12.4 Hold
 ---------
 
-Hold is repaired and checked at SS and FF. It binds at FF, where SLVT
-cells are about 15% faster than LVT, so short paths through them need more
-padding. The flow repairs hold with a margin of 11 ps beyond the
-constraints' 10 ps of hold uncertainty. It is the flow's 10 ps for flat
-timing in the chip, which reads hold inside a block a few ps worse than the
-block alone, plus the largest gap seen between the flow's final hold and
-sign-off's, 0.9 ps in release 1.1 (10.6 ps in the ECO stage, 9.7 ps at
-sign-off in run S5), rounded up.
+Hold is repaired and checked at SS and FF, and binds at FF. Beyond the
+constraints' 10 ps of hold uncertainty, the grade's flow repairs hold with
+a margin of 7 ps. Flat timing in the chip reads hold inside a block 4 to
+6 ps worse than the block alone, and the largest gap seen between the
+flow's final hold and sign-off's was 0.9 ps (release 1.1, 10.6 ps in the
+ECO stage against 9.7 ps at sign-off in run S5). Release 1.0's flow keeps
+10 ps. The grade takes less because each ps of hold padding on a west input
+at FF costs about two ps of setup at SS, on the class with the least
+setup slack.
 
 12.5 Clock trees
 ----------------
@@ -676,6 +682,13 @@ building only below it. In release 1.0 the builder sized the two trunk
 levels itself, and its choice moved the hclk insertion delay by about
 30 ps between two placements (run record "hclk insertion delay from R11 to
 R12", section 1).
+
+The buffer ahead of each stream gate (section 8) is left out in the grade.
+The builder already balances the band's branches to the lane tiles'
+latency, and with the buffer the skid's main registers came to 381.2 ps,
+over the limit, with 26 ps of enable setup slack to spare at the gates
+(trial G3). Without it the registers lie inside the balanced tree and the
+enable keeps a few ps.
 
 12.6 Static IR drop
 -------------------

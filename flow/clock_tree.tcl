@@ -309,13 +309,16 @@ foreach net [concat [$clock_port_net getName] $clock_plan_nets] {
 # buffer's delay more. The gate's own tree stays below it, so its registers
 # come later by the same delay, which the insertion delay limit still allows;
 # a gate that drove its registers without that tree gave them a slew of
-# 104 ps at TT (run R10).
-foreach name $stream_gates {
-  unset_dont_touch [get_cells $name]
-  insert_buffer -buffer_cell $stream_gate_buffer -load_pins [get_pins $name/CLK] -buffer_name stream_gate_clock -net_name stream_gate_clock
-  set_dont_touch [get_cells $name]
+# 104 ps at TT (run R10). Settings without a stream gate buffer leave the
+# gates on the tree as the builder balanced it.
+if {$stream_gate_buffer ne ""} {
+  foreach name $stream_gates {
+    unset_dont_touch [get_cells $name]
+    insert_buffer -buffer_cell $stream_gate_buffer -load_pins [get_pins $name/CLK] -buffer_name stream_gate_clock -net_name stream_gate_clock
+    set_dont_touch [get_cells $name]
+  }
+  puts "clock_tree: buffers ahead of [llength $stream_gates] stream gates"
 }
-puts "clock_tree: buffers ahead of [llength $stream_gates] stream gates"
 
 # ---- Gate levels -------------------------------------------------------------
 # Clock gates between each register or SRAM clock pin and its clock port,

@@ -18,6 +18,30 @@ report_worst_paths groute_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Setup repair may take out the buffer of an input whose path is late, and
+# sign-off wants one at every port. Where the settings ask for it, such an
+# input gets a buffer again, and every input's buffer is kept from here on.
+if {$keep_port_buffers} {
+  set port_buffers {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in [list $sram_clock_port $fabric_clock_port]} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set first [get_cells -of_objects [lindex $loads 0]]
+    if {[llength $loads] > 1 || ![regexp {^BUF} [get_property $first ref_name]]} {
+      insert_buffer -buffer_cell $port_buffer_cell -load_pins $loads -buffer_name port_buffer -net_name port_buffer
+      set first [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]]
+      puts "global_route: buffer again at [get_full_name $port]"
+    }
+    lappend port_buffers $first
+  }
+  set_dont_touch $port_buffers
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $detail_max_displacement
 check_placement -verbose

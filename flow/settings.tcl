@@ -58,7 +58,6 @@ set dont_use        {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DH
 
 # ---- Synthesis ---------------------------------------------------------------
 set synth_effort         medium
-set synth_dont_use       $dont_use
 set clock_gate_cell      ICGx4_ASAP7_75t_R
 set clock_gate_min_bits  8
 set synth_netlist        $build/synth.v
@@ -164,6 +163,8 @@ set stream_gate_buffer   BUFx12_ASAP7_75t_L
 # ---- Global route ------------------------------------------------------------
 set groute_adjustment    0.25
 set groute_iterations    50
+set keep_port_buffers    0
+set port_buffer_cell     BUFx6f_ASAP7_75t_L
 
 # ---- Detailed route ----------------------------------------------------------
 set route_iterations     64
