@@ -437,8 +437,12 @@ Liberty models                 569 of 4,256 tables at SS moved by more than
                                1 ps (median 3.0 ps, at most 25.8 ps, the hold
                                of ld_in_data[86], which gained a hold
                                buffer), listed in runs/release_1_1_liberty.txt;
-                               check_liberty holds each model to flat timing
-                               of the ECO's layout
+                               the larger moves come from new wires beside
+                               25 west inputs, tap buffers on three skid
+                               outputs and new loads on the AHB address
+                               flops (run record of release 1.1, section
+                               3.1); check_liberty holds each model to flat
+                               timing of the ECO's layout
 Insertion delays               within 0.7 ps of section 3's table at every
                                corner
 Cells                          383 added and 199 removed: the netlist change

@@ -105,6 +105,115 @@ The worst setup paths of E1 outside the stream ports run through the new
 counter logic, from ``stray_count[0]`` to ``stray_count[15]`` through 13
 cells.
 
+3.1 Port arcs moved by the ECO
+------------------------------
+
+The Liberty models of release 1.1 differ from those of release 1.0 by more
+than 5 ps in 158 lines of runs/release_1_1_liberty.txt over SS, TT and FF.
+Their causes were traced in release 1.0's final DEF (R12, rebuilt
+byte-equal in S4 and S10) and the final DEF of E1. The two DEFs were
+compared net by net and cell by cell. The worst late and early path through
+each moved port was timed in both layouts at SS and FF, on the extraction
+and constraints from which each release's views were written and with the
+port delays at 0, and the two were compared stage by stage.
+
+No cell of release 1.0 changed its type or its place in E1. Of release
+1.0's nets, 310 gained or lost pins and 180 more had wires moved by the
+router while it routed the changed nets again. No port net gained or lost
+a pin. Five port nets had a few segments rerouted (``ld_in_data[135]``,
+``[175]``, ``[208]``, ``[243]`` and ``[255]``), which changed them by
+0.4 fF at most. No clock buffer or gate of a port register was changed.
+Only two branches of the west band tap (8 of 184 segments) and the leaf
+that fed the two swapped clock gates were rewired among the clock nets, and
+the clock arrival at each timed port register moved by less than 1 ps at
+SS.
+
+The causes are given by arc in the table below, with the change of the
+timed paths from release 1.0 to E1, on the port's rising or falling edge,
+whichever moved more (setup and clock-to-output on the late path, hold on
+the early path).
+
+================================ ===== ================================ ============== ==============
+Arc                              Lines Cause                            SS (ps)        FF (ps)
+================================ ===== ================================ ============== ==============
+``ld_in_data[86]`` hold          10    hold pad before the register     -25.8          -11.7
+``ld_in_data[86]`` setup               hold pad before the register     +17.5          +5.9
+25 ``ld_in_data`` bits, setup    103   new wires beside the input nets  +4.1 to +15.0  +2.4 to +6.9
+25 ``ld_in_data`` bits, hold           new wires beside the input nets  -3.8 to -11.8  -1.9 to -5.4
+``ld_out_valid``                 11    tap buffer on the register       +16.3          +7.5
+``ld_in_ready``                  12    tap buffer, rerouted output net  +11.1          +6.3
+``ld_out_first``                 4     tap buffer on the register       +6.6           +2.9
+``hrdata[0]``                    6     new loads on the address flops   +15.8          +7.2
+``hreadyout``, ``hresp``         7     new loads on the address flops   +11.9          +6.6
+``clk`` minimum period           2     new counter path                 +5.8           +1.9
+``ld_out_data[1]``, [3], [217]   3     none, other table index points   +0.4           +0.2
+================================ ===== ================================ ============== ==============
+
+``ld_in_data[86]`` gained the hold pad described above
+(``eco_hold_pad21617``), which delays the early path to ``main_data[86]``
+by up to 26.0 ps at SS. That path is now also the port's longest, 194.1 ps
+for a falling input against 157.6 ps to ``skid_data[86]`` in release 1.0.
+
+The 25 data bits lie between ``ld_in_data[125]`` and ``[255]`` and enter
+the west edge 121.5 to 146.4 um from the south edge. E1 placed the new
+cells of the counters (149), of the sequencer's read path (87) and of the
+gate enable (14) 120 to 142 um from the south edge and 7 to 92 um from the
+west edge, across the nets from these bits' input buffers to the skid
+registers. No cell on these paths changed. On 8 paths every net kept its
+wires, and on 17 the router moved a few segments (at most 3.3 um more
+wire, on ``ld_in_data[146]``). The nets of each path gained 1.2 to 3.6 fF,
+mostly as coupling to the ECO's new nets and to the nets it reconnected,
+and the input buffer is the stage that slows. On ``ld_in_data[171]``,
+``net7478`` went from 13.8 to 17.0 fF and ``input7478`` from 49.1 to
+57.1 ps at SS.
+
+The new logic reads ``out_valid``, ``main_first`` and ``in_ready``
+through the tap buffers of section 2 (``eco1_tap_2``, ``_1`` and ``_0``),
+and the registers' clock-to-output delays rose by 10.4, 4.3 and 3.1 ps at
+SS. The taps were meant to stand at their drivers, but the later passes of
+the placement of added cells move them toward their loads, and
+``eco1_tap_2`` and ``eco1_tap_0`` ended 4.3 and 4.9 um north of their
+registers. ``ld_in_ready``'s output buffer is also driven
+through ``u_load_port._01031_``, which lost a removed cell of the old gate
+enable and was routed again (7 of 81 segments kept). Its wire delay rose
+from 7.6 to 12.0 ps at SS.
+
+The new read logic loads the AHB slave's
+``capture_address[1]`` to ``[11]`` directly. ``capture_address[6]`` and
+``[5]`` gained three pins each and 14.4 and 12.6 ps of clock-to-output at
+SS, and the worst paths to ``hrdata[0]``, ``hreadyout`` and ``hresp`` now
+start there, in place of ``capture_address[8]`` and ``[3]``.
+
+The models give ``clk`` the clock period less the worst setup slack
+between registers as its minimum period. That slack was 19.5 ps at SS in
+release 1.0, at lane 2's ``imag_square_high[20]``, which E1 keeps. E1's
+new counter path to ``stray_count[15]`` has 13.7 ps, so the arc rose from
+889.5 to 895.3 ps. The FF figure is the models' own, as that path was not
+timed at FF.
+
+``ld_out_data[1]`` at FF, ``[3]`` at SS and ``[217]`` at TT did not move.
+Their model tables have other load index points in the two releases, and
+runs/release_1_1_liberty.txt compares the values point by point. On common
+points they differ by 0.8 ps at most. The listing gives no figure for a
+table whose number of points changed, so ``hreadyout`` at TT (8.2 ps) and
+the early ``ld_out_valid`` at TT (9.9 ps) are not among the 158 lines,
+although they moved for the causes above.
+
+Where a model table was compared at zero input slew and the port's load,
+it agreed with the timed change within 0.8 ps (``ld_in_data[86]`` and
+``[171]`` and the six output ports above). Only the worst path through
+each port was timed, and TT was not timed, although every TT line belongs
+to a port traced above. Coupling was counted as grounded capacitance, as
+in the flow's timing, and no crosstalk analysis was made. The lines
+between 1 and 5 ps were not traced one by one. The comparison and the
+timing were made with scripts that are not kept in the repository.
+
+Nets that reach a port are kept out of a later ECO's reroute unless the
+change needs them. In E1 that rule would have kept the wires of the five
+port nets above, whose reroute moved no arc, and of ``u_load_port._01031_``,
+which only lost a load. The rest came from loads that the change needed and
+from new wires beside the stream inputs, which the rule does not cover.
+
 4 Sign-off of the ECO
 =====================
 
@@ -255,8 +364,10 @@ the specified clock periods. The comparison of the two syntheses proves
 equality only where the solver answered, and its random rounds and proofs
 judge next-state functions with free register states, so it lists changes
 that no reachable state shows (the read decode of words 13, 21 and 29).
-The ECO's reroute moved the Liberty arcs of many stream and AHB ports by a
-few picoseconds (runs/release_1_1_liberty.txt), and the ECO's new logic
+The ECO moved the Liberty arcs of many stream and AHB ports by a few
+picoseconds (runs/release_1_1_liberty.txt), by new wires beside the
+stream inputs, new loads and tap buffers rather than by rerouted port nets
+(section 3.1), and the ECO's new logic
 carries the block's worst setup path at +9.9 ps on the sign-off
 extraction, against +16.3 ps in release 1.0. The SRAM views are typical
 only, so figures through the SRAMs at SS and FF, power and IR drop are
