@@ -10,8 +10,8 @@ underscores. The equivalence check cannot pair the registers behind such a
 copy with the RTL, so the netlist that it reads has each copy removed and its
 gated clock joined to the gate's own. A copy is folded only when it is a
 clock gate, its gate exists, and its enable, test enable and clock reach the
-same drivers as the gate's through buffers alone; anything else stops the
-script with an error.
+same drivers as the gate's through buffers and inverters, with as many
+inversions modulo 2; anything else stops the script with an error.
 
 Usage: fold_gate_copies.py NETLIST_IN NETLIST_OUT
 """
@@ -44,15 +44,24 @@ def main():
                 driver[pins[pin]] = name
 
     def root(net):
-        """The first driver of a net that is not a buffer."""
+        """The first driver of a net that is neither a buffer nor an inverter,
+        with the number of inversions on the way, modulo 2. Timing repair
+        builds an enable's tree from inverter pairs as well as buffers."""
         seen = set()
+        inverted = 0
         while net in driver and net not in seen:
             seen.add(net)
             master, pins, _ = instances[driver[net]]
-            if not master.startswith("BUF"):
-                return driver[net]
+            if master.startswith("INV"):
+                inverted ^= 1
+            elif not master.startswith("BUF"):
+                return (driver[net], inverted)
             net = pins["A"]
-        return net
+        return (net, inverted)
+
+    def described(found):
+        source, inverted = found
+        return source + (" inverted" if inverted else "")
 
     # ---- Copies -------------------------------------------------------------
     gates_by_key = {}
@@ -72,7 +81,8 @@ def main():
         gate_pins = instances[gate][1]
         for pin in ("ENA", "SE", "CLK"):
             if root(pins[pin]) != root(gate_pins[pin]):
-                sys.exit(f"copy {name}: {pin} reaches {root(pins[pin])}, the gate {gate} reaches {root(gate_pins[pin])}")
+                sys.exit(f"copy {name}: {pin} reaches {described(root(pins[pin]))}, "
+                         f"the gate {gate} reaches {described(root(gate_pins[pin]))}")
         renames[pins["GCLK"]] = gate_pins["GCLK"]
         removals.append(span)
         print(f"folded {name} into {gate}")
