@@ -15,7 +15,7 @@ export BUILD RTL_FILES FLOW_GRADE
         model_check bench ci ci_main signoff check_clock_latency check_clock_latency_fails \
         check_abutted_path check_abutted_path_fails scan_shift scan_shift_fails reset_xcheck check_clock_latency_signoff \
         reset_xcheck_fails reset_handshake_proof reset_handshake_proof_fails reset_xcheck_netlist \
-        reset_xcheck_netlist_fails idle_power idle_power_fails tool_versions clean FORCE
+        reset_xcheck_netlist_fails idle_power idle_power_fails path_classes tool_versions clean FORCE
 .DELETE_ON_ERROR:
 SHELL := /bin/bash
 
@@ -365,6 +365,12 @@ idle_power_fails: $(POWER_DIR)/workload.vcd
 	 test $$status -eq 1 && test $$(grep -c '^FAIL ' $(POWER_DIR)/check_idle_swapped.log) -eq 1 \
 	   && grep -q '^FAIL power/ratio .* is 100\.0%' $(POWER_DIR)/check_idle_swapped.log \
 	   && grep -q '^IDLE POWER CHECK FAIL' $(POWER_DIR)/check_idle_swapped.log
+
+# ---- Path classes ------------------------------------------------------------
+# The worst setup path of each class at SS on the final layout, for the run
+# records.
+path_classes: $(BUILD)/final.odb
+	$(LAYOUT) scripts/path_classes.tcl | grep -E ' ps |none$$'
 
 # ---- Threshold share ---------------------------------------------------------
 vt_share: $(BUILD)/final.odb

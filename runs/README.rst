@@ -11,7 +11,8 @@ too. Slacks are at the SS corner in ps, with ideal clocks before the clock
 tree and propagated after it. Area is the placed standard-cell and macro
 area. Overflow counts global-route edges over the routing reserve. A commit
 followed by + marks a trial on that commit with flow changes that have not
-landed. A record of each run
+landed, and one followed by - a trial of changes that landed in that commit
+less one of them. The timing stage is sign-off's timing groups alone. A record of each run
 is kept beside this file.
 
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================
@@ -61,4 +62,19 @@ S8   778c30b    4       release      16.3     n/a       13.0   n/a      0       
 S9   778c30b    4       ECO release  9.9      n/a       9.7    n/a      0         29,894       release_1_1.rst
 S10  698a7bb    4       release      16.3     n/a       13.0   n/a      0         29,877       release_1_1.rst
 S11  698a7bb    4       ECO release  9.9      n/a       9.7    n/a      0         29,894       release_1_1.rst
+G1   678520e-   4       placement    16.1     0         -8.3   n/a      n/a       29,082       grade_1g2.rst
+G1   678520e-   4       global route 8.2      0         11.0   530      n/a       29,729       grade_1g2.rst
+G1   678520e-   4       final        7.2      0         11.3   n/a      0         29,899       grade_1g2.rst
+G1   678520e-   4       timing       1.5      n/a       10.9   n/a      n/a       29,899       grade_1g2.rst
+G2   678520e    4       global route 5.1      0         11.0   564      n/a       29,701       grade_1g2.rst
+G2   678520e    4       final        9.4      0         10.4   n/a      0         29,871       grade_1g2.rst
+G3   678520e+   4       placement    18.4     0         -8.4   n/a      n/a       28,915       grade_1g2.rst
+G3   678520e+   4       global route 4.2      0         3.6    121      n/a       30,180       grade_1g2.rst
+G3   678520e+   4       final        8.0      0         9.8    n/a      0         30,374       grade_1g2.rst
+G4   678520e+   4       placement    -38.4    -682.5    -8.2   n/a      n/a       28,967       grade_1g2.rst
+G4   678520e+   4       final        -3.2     -4.8      9.6    n/a      0         30,181       grade_1g2.rst
+G5   ee078cd    4       placement    18.4     0         -8.4   n/a      n/a       28,915       grade_1g2.rst
+G5   ee078cd    4       global route -4.1     -16.2     1.2    569      n/a       30,053       grade_1g2.rst
+G5   ee078cd    4       final        6.1      0         7.4    n/a      0         30,207       grade_1g2.rst
+G5   ee078cd    4       timing       7.5      n/a       8.3    n/a      n/a       30,207       grade_1g2.rst
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================
