@@ -688,7 +688,7 @@ signoff_eco1: final views eco1_views $(ECO1)/design.json $(ECO1)/synth.v
 # 0.833 ns, on release 1.0's outline and pins, with the settings of
 # flow/grade_1g2.tcl. The flow's stages and the project's checks run in a
 # sub-make on the grade's build folder.
-.PHONY: grade_ci grade_synth grade grade_final grade_views grade_early grade_equivalence grade_checks grade_release_views \
+.PHONY: grade_ci grade_synth grade grade_views grade_early grade_equivalence grade_checks grade_release_views \
         grade_views_match signoff_1g2
 
 G1G2      := build/$(DESIGN)_1g2
@@ -707,9 +707,6 @@ grade_synth: $(ECO1)/source/applied
 
 grade: $(ECO1)/source/applied
 	@$(G1G2_MAKE) $(G1G2)/final.gds
-
-grade_final: grade
-	@$(G1G2_MAKE) final
 
 grade_views: grade
 	@$(G1G2_MAKE) views
@@ -738,7 +735,7 @@ grade_release_views: grade_views
 # the grade's abstract.
 G1G2_OWN_CHECKS = $(filter-out check_abstract_grid,$(OWN_CHECKS))
 
-signoff_1g2: grade_final grade_views $(G1G2)/design.json
+signoff_1g2: grade grade_views $(G1G2)/design.json
 	status=0; signoff run signoff/$(DESIGN)_1g2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	 $(MAKE) --no-print-directory grade_views_match || status=1; \
 	 for check in $(G1G2_OWN_CHECKS); do $(G1G2_MAKE) $$check || status=1; done; \

@@ -325,9 +325,10 @@ M6.
 ------------------
 
 The three Liberty models, the abstract and the pin order are committed in
-views/, in a folder for each release (views/release_1_0 and
-views/release_1_1), copied there by ``make release_views`` and ``make
-eco1_release_views`` from the views of each release's final layout. Sign-off compares each committed view with the
+views/, in a folder for each release (views/release_1_0,
+views/release_1_1 and views/release_2_0), copied there by ``make
+release_views``, ``make eco1_release_views`` and ``make
+grade_release_views`` from the views of each release's final layout. Sign-off compares each committed view with the
 one just built, and fails on any difference beyond 1% or 0.5 ps in a
 Liberty figure, so the committed views cannot drift from the layout.
 
@@ -469,3 +470,67 @@ FF      hclk  144.6 / 146.6 / 149.1        125.5 / 127.2 / 130.0
 Release 1.0 still rebuilds with ``make final views`` from the same commit,
 to a DEF that is byte-equal to the released one (eco/release_1_0.sha256).
 ``make eco1_views`` then builds release 1.1's layout and views from it.
+
+10 Release 2.0, the 1.2 GHz grade
+=================================
+
+Release 2.0 is a speed grade of release 1.1. It has release 1.1's
+function, registers and throughput in cycles, and is laid out afresh with
+clk at 0.833 ns (specification, section 12). Both grades share the die,
+the pins, the pin order, the abstract and the placement grid of section 1.1,
+so that either can stand in any place of the row of four. ``make
+grade_views_match`` holds the abstract equal to release 1.0's byte for byte
+and the pin order row for row, and the abstract grid test passes on
+release 2.0's abstract.
+
+The stream is timed from instance to instance on one clk, with 65% of the
+period outside each side (section 5). A row that holds a 1.1 GHz instance
+therefore runs at 0.909 ns, and only a row of release 2.0 instances alone
+runs at 0.833 ns. No arc of the models depends on the period apart from
+the minimum period, so release 2.0's models serve a row at either clock.
+
+What release 2.0 changes for the chip is given in the table below, against
+release 1.1.
+
+============================== ==============================================
+Item                           Release 2.0 against release 1.1
+============================== ==============================================
+Views                          views/release_2_0
+Abstract, pin order            unchanged
+clk minimum period (models)    826.9 ps at SS, 583.7 ps at TT, 469.4 ps at
+                               FF, against 895.3, 623.2 and 495.9 ps
+Output stages                  every stream output buffer is a BUFx6f, so
+                               ld_out_* transitions are lower at large loads
+Threshold flavours             LVT and RVT only, as in release 1.0 (34%
+                               LVT); no SLVT cell
+Idle power                     10.7% (4.53 mW over 42.31 mW of standard
+                               cells at TT, bench at 0.833 ns, run S12)
+Power                          114.3 mW at TT on the bench workload, SRAMs
+                               included, against 101.1 mW for release 1.1
+                               (sign-off runs S12 and S5)
+Static IR drop                 1.29% on VDD, 1.31% on VSS (run S12), so the
+                               chip may spend 1.21% and 1.19% on its own
+                               grid
+Abutted stream path            357.3 ps of the 833 ps period left with both
+                               halves summed (run S12)
+Cells                          96,709 placed standard cells
+============================== ==============================================
+
+The insertion delays of release 2.0, from its views, are given in the table
+below in the form of section 3. The hclk trunk is planned in release 2.0,
+which puts the hclk registers about 11 ps earlier than in release 1.1.
+
+======= ===== ============================ ============================
+Corner  Clock Late min / mean / max (ps)   Early min / mean / max (ps)
+======= ===== ============================ ============================
+SS      clk   309.2 / 328.6 / 358.1        264.0 / 280.5 / 311.0
+SS      hclk  213.7 / 216.7 / 219.0        184.2 / 186.8 / 191.4
+TT      clk   238.1 / 250.9 / 275.6        202.4 / 215.0 / 239.5
+TT      hclk  173.1 / 175.5 / 177.4        149.9 / 151.9 / 155.5
+FF      clk   195.2 / 206.7 / 229.2        166.4 / 177.6 / 199.1
+FF      hclk  149.6 / 151.7 / 153.5        129.9 / 131.5 / 134.3
+======= ===== ============================ ============================
+
+``make grade`` builds release 2.0's layout from the same commit, ``make
+grade_views`` its views, and ``make signoff_1g2`` its sign-off and the own
+checks on its layout.

@@ -688,7 +688,7 @@ The builder already balances the band's branches to the lane tiles'
 latency, and with the buffer the skid's main registers came to 381.2 ps,
 over the limit, with 26 ps of enable setup slack to spare at the gates
 (trial G3). Without it the registers lie inside the balanced tree and the
-enable keeps a few ps.
+enable keeps 7.5 ps at sign-off (run S12), the worst setup slack of the grade.
 
 12.6 Static IR drop
 -------------------

@@ -16,6 +16,23 @@ hornpipe_mus,setup_slack_ns,0.016321
 hornpipe_mus,synth_cells,82477
 hornpipe_mus,timed_endpoints,87974
 hornpipe_mus,wire_length_um,955442
+hornpipe_mus_1g2,bench_idle_end_ns,4649
+hornpipe_mus_1g2,bench_idle_start_ns,2599
+hornpipe_mus_1g2,bench_selection_cycles,2150
+hornpipe_mus_1g2,bench_turnaround_cycles,17
+hornpipe_mus_1g2,cell_area_um2,16208.4
+hornpipe_mus_1g2,core_area_um2,45677.2
+hornpipe_mus_1g2,die_area_um2,47554.6
+hornpipe_mus_1g2,excepted_endpoints,428
+hornpipe_mus_1g2,exceptions,15
+hornpipe_mus_1g2,hold_slack_ns,0.008349
+hornpipe_mus_1g2,max_delays_ns,17.499
+hornpipe_mus_1g2,period_ns,0.833
+hornpipe_mus_1g2,power_mw,114.271
+hornpipe_mus_1g2,setup_slack_ns,0.007543
+hornpipe_mus_1g2,synth_cells,80210
+hornpipe_mus_1g2,timed_endpoints,87970
+hornpipe_mus_1g2,wire_length_um,958607
 hornpipe_mus_eco1,bench_idle_end_ns,4884
 hornpipe_mus_eco1,bench_idle_start_ns,2834
 hornpipe_mus_eco1,bench_selection_cycles,2150

@@ -1,0 +1,105 @@
+.. ===========================================================================
+.. release_2_0.rst - release 2.0, the 1.2 GHz speed grade
+.. ===========================================================================
+
+=============================================
+Release 2.0: the 1.2 GHz speed grade
+=============================================
+
+Release 2.0 is release 1.1's RTL laid out afresh at 0.833 ns on release
+1.0's die, pins and abstract, with the settings of flow/grade_1g2.tcl
+(specification, section 12). Its trials are recorded in "Speed grade
+1.2 GHz trials", and its layout is trial G5's, rebuilt byte-equal (final
+DEF sha256 2a5c537d06d8b808840102653b463d6cdedb53c43f96cd3db610ab147cfdf736).
+
+1 Whole sign-off (run S12)
+==========================
+
+``make signoff_1g2 SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` was run in the
+working checkout at commit 477f4b4, with the Makefile's grade_final target
+(which redrew the 1.0 pictures in doc/ and nothing else) taken out during
+the run. It rebuilt the grade's layout and views, wrote the grade's rows of
+runs/signoff.csv, and took 44 minutes. The verdict and the figures were:
+
+::
+
+   figures: bench_selection_cycles=2150 bench_turnaround_cycles=17 ... synth_cells=80210 die_area_um2=47555
+            core_area_um2=45677 cell_area_um2=16208 wire_length_um=9.5861e+05 power_mw=114.27 period_ns=0.833
+            setup_slack_ns=0.007543 hold_slack_ns=0.008349 timed_endpoints=87970 exceptions=15
+   SIGNOFF PASS hornpipe_mus_1g2: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Lines of the reports:
+
+::
+
+   setup/func/SS   0.007543 ns (at least 0), ld_out_ready to u_load_port.u_skid.clockgate$_1/ENA
+   hold/func/FF    0.008349 ns (at least 0), ld_in_data[211] to u_load_port.u_skid.skid_data[211]$_DFFE_PP_/D
+   setup/shift/SS  4.4803 ns (at least 0)
+   drop/VDD        1.2869 % (at most 2.5)
+   drop/VSS        1.3093 % (at most 2.5)
+   slew/func/TT    42.193 ps (at most 60), 0 of 20200 pins over
+   port_skew/func/SS/clk  0.015213 ns (at most 0.04165), 0 of 651 port registers over
+   mutants         28 of 30 caught, 19 of 20 caught (control)
+   coverage        lines 100 %, branches 99.758 %, 823 of 825
+
+The own checks ran after it on the grade's layout, and all passed:
+
+=============================== ===================================================
+Own check                       Result (run S12)
+=============================== ===================================================
+routed layout                   ROUTED CHECK PASS
+floorplan and pin pairing       261 pairs, FLOORPLAN CHECK PASS at start and placed
+threshold share                 0 SLVT of 96,709 cells
+clock latency, flow extraction  clk 375.4 ps, hclk 236.2 ps
+clock latency, sign-off SS      clk 379.0 ps, hclk 239.9 ps
+abutted path at 833 ps          357.3 ps of slack (stream), 361.8 ps (ready)
+scan shift                      4,096 bits through every chain
+reset, RTL and netlist          RESET XCHECK PASS for each reset alone and both
+idle power                      10.7%, 4.53 mW over 42.31 mW
+Liberty against flat timing     within 6.1 ps at SS, TT and FF
+abstract                        ABSTRACT CHECK PASS; equal to release 1.0's byte for
+                                byte, pin order row for row
+abstract placement grid         2,812 of 2,812 pins joined, 0 router violations
+=============================== ===================================================
+
+2 Worst paths by class
+======================
+
+The grade's worst setup paths by class at SS on the flow's extraction
+(``make path_classes`` on G5's layout) are given in the table below,
+against release 1.1's sign-off worst (run S5), which was the ECO's new
+counter logic.
+
+=============================== ================== ==================
+Class                           Release 1.1        Release 2.0
+=============================== ================== ==================
+clock period                    909 ps             833 ps
+worst path overall              +9.9 ps, error     +6.1 ps, lane
+                                counter            squaring
+west inputs to skid register    +17.8 ps (R12)     +8.5 ps
+skid register to east outputs   +19.0 ps (R12)     +7.2 ps
+ld_out_ready to stream gates    over 20 ps (R12)   +7.0 ps
+lane post-processing            +19.5 ps (R12)     +6.1 ps
+error counter, bit 0 to bit 15  +9.9 ps (S5)       +269.2 ps
+=============================== ================== ==================
+
+The error counter logic that carried release 1.1's worst path is
+synthesized afresh in the grade and keeps 269 ps at 0.833 ns. The release
+1.1 figures other than the counter's are release 1.0's layout (run R12),
+which the ECO kept.
+
+3 Release runs
+==============
+
+RELEASE_RUNS
+
+4 Not checked
+=============
+
+The SRAM views are typical only, so timing through the SRAMs at SS and FF,
+power and IR drop are estimates, as in release 1.0. The grade's worst clk
+sink lies 1.0 ps inside the 380 ps limit on the sign-off extraction
+(u_load_port.u_mirror's stage_data), with no margin for another
+extraction. The grade's bench is release 1.1's bench at 0.833 ns, which
+measures cycles and not the time between the resets' edges. The trials'
+path classes were read on the flow's extraction, not on sign-off's.
