@@ -91,7 +91,55 @@ which the ECO kept.
 3 Release runs
 ==============
 
-RELEASE_RUNS
+The release commit is 97b24c9. In one clean clone of it, with an empty
+HOME and a bare environment, the three release runs were made one after
+the other at SIGNOFF_CORES=8:
+
+::
+
+   make signoff       SIGNOFF_FLAGS=--release SIGNOFF_CORES=8     # S13, release 1.0
+   make signoff_eco1  SIGNOFF_FLAGS=--release SIGNOFF_CORES=8     # S14, release 1.1
+   make signoff_1g2   SIGNOFF_FLAGS=--release SIGNOFF_CORES=8     # S15, release 2.0
+
+The verdicts are given in the table below. A CI run from another clean
+clone of 97b24c9 ran beside S13 and passed in 42 minutes.
+
+==== ============ ======== =========================================================
+Run  Release      Minutes  Verdict
+==== ============ ======== =========================================================
+S13  1.0          48       SIGNOFF PASS, 30 passed (record 19/19, rebuilt 5/5,
+                           goals 2/2); every own check passed
+S14  1.1          44       SIGNOFF PASS, 31 passed (frozen 7/7, goals 6/6, record
+                           19/19); netlist change rederived, abstract and pin order
+                           equal to release 1.0's; every own check passed
+S15  2.0          over 45  SIGNOFF PASS, 30 passed (rebuilt 5/5, goals 2/2, record
+                           19/19); abstract and pin order equal to release 1.0's;
+                           own checks through the reset check passed, the rest were
+                           still running when the session ended
+==== ============ ======== =========================================================
+
+Both earlier releases rebuilt byte-equal to their release runs. S13's
+final DEF has the sha256 of eco/release_1_0.sha256
+(28919822509dfb49db76598f72ff63984542bc4ed9d31b573d308acd97d4bd18), and
+S14's ECO DEF that of S11
+(dbef75955fbd1011da4a3461f538b10b8eeb87f843d241732abc7b3d9bcf3061). Their
+figures repeat S10 and S11: setup +16.3 and +9.9 ps at SS, hold +13.0 and
++9.7 ps at FF, idle power 10.0%, abutted path 383.2 ps in S13, clk latency
+366.5 ps at SS on the sign-off extraction in S13.
+
+::
+
+   S13  SIGNOFF PASS hornpipe_mus: 30 passed; not applicable: frozen, antenna, levels, faults
+   S14  SIGNOFF PASS hornpipe_mus_eco1: 31 passed; not applicable: antenna, levels, faults
+   S15  SIGNOFF PASS hornpipe_mus_1g2: 30 passed; not applicable: frozen, antenna, levels, faults
+
+S15's own checks passed in this order until the session ended: abstract
+and pin order equal to release 1.0's, routed layout, floorplan at start and
+placed, threshold share, clock latency on both extractions, abutted path,
+scan shift and the reset check on the RTL. The reset check on the
+netlist, idle power, Liberty accuracy, the abstract check and the abstract
+grid test had not finished, so S15 does not show every own check passing.
+Run S12, on the same layout, passed all of them.
 
 4 Not checked
 =============
