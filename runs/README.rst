@@ -77,4 +77,8 @@ G5   ee078cd    4       placement    18.4     0         -8.4   n/a      n/a     
 G5   ee078cd    4       global route -4.1     -16.2     1.2    569      n/a       30,053       grade_1g2.rst
 G5   ee078cd    4       final        6.1      0         7.4    n/a      0         30,207       grade_1g2.rst
 G5   ee078cd    4       timing       7.5      n/a       8.3    n/a      n/a       30,207       grade_1g2.rst
+S12  477f4b4    4       sign-off     7.5      n/a       8.3    n/a      0         30,207       release_2_0.rst
+S13  97b24c9    4       release      16.3     n/a       13.0   n/a      0         29,877       release_2_0.rst
+S14  97b24c9    4       ECO release  9.9      n/a       9.7    n/a      0         29,894       release_2_0.rst
+S15  97b24c9    4       release      7.5      n/a       8.3    n/a      0         30,207       release_2_0.rst
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================
