@@ -370,7 +370,7 @@ idle_power_fails: $(POWER_DIR)/workload.vcd
 # The worst setup path of each class at SS on the final layout, for the run
 # records.
 path_classes: $(BUILD)/final.odb
-	$(LAYOUT) scripts/path_classes.tcl | grep -E ' ps |none$$'
+	$(LAYOUT) scripts/path_classes.tcl > /dev/null && cat $(BUILD)/reports/final_classes.rpt
 
 # ---- Threshold share ---------------------------------------------------------
 vt_share: $(BUILD)/final.odb
@@ -688,7 +688,7 @@ signoff_eco1: final views eco1_views $(ECO1)/design.json $(ECO1)/synth.v
 # 0.833 ns, on release 1.0's outline and pins, with the settings of
 # flow/grade_1g2.tcl. The flow's stages and the project's checks run in a
 # sub-make on the grade's build folder.
-.PHONY: grade_ci grade_synth grade grade_views grade_early grade_equivalence grade_checks grade_release_views \
+.PHONY: grade_ci grade_synth grade grade_views grade_early grade_equivalence grade_release_views \
         grade_views_match signoff_1g2
 
 G1G2      := build/$(DESIGN)_1g2

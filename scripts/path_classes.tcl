@@ -4,25 +4,15 @@
 
 source flow/common.tcl
 source scripts/check_common.tcl
-open_routed_checkpoint [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
+open_routed_checkpoint $stage
 
-# One line for each class: slack, cells on the path, start and end.
+# Each class's label, then its worst path as the flow's path reports give it.
+set report [open $build/reports/${stage}_classes.rpt w]
 proc worst {label args} {
-  set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
-  if {[llength $paths] == 0} {
-    puts [format "%-34s none" $label]
-    return
-  }
-  set p [lindex $paths 0]
-  set cells 0
-  foreach point [lrange [get_property $p points] 1 end] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "output" && [get_cells -quiet -of_objects $pin] ne ""} {
-      incr cells
-    }
-  }
-  puts [format "%-34s %7.1f ps %3d cells  %s -> %s" $label [get_property $p slack] $cells \
-    [get_full_name [get_property $p startpoint]] [get_full_name [get_property $p endpoint]]]
+  global report
+  puts $report "\n$label"
+  write_paths $report [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
 }
 
 worst "west inputs to skid register" -from [get_ports {ld_in_*}]
@@ -43,3 +33,4 @@ worst "SRAM read data" -from [get_cells -quiet {*u_ram.u_ram}]
 worst "error counters" -to [get_pins -quiet {u_load_port.u_frame.stray_count*/D u_load_port.u_frame.discarded_count*/D}]
 worst "error counter, bit 0 to bit 15" -from [get_pins -quiet {u_load_port.u_frame.stray_count[0]*/CLK}] -to [get_pins -quiet {u_load_port.u_frame.stray_count[15]*/D}]
 worst "clock gate enables" -to [get_pins -quiet */ENA]
+close $report
