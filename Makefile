@@ -12,7 +12,7 @@ export BUILD RTL_FILES FLOW_GRADE
 
 .PHONY: all synth floorplan scan gplace stitch place cts groute route eco final images early equivalence fold_gate_copies_fails \
         check_floorplan check_floorplan_fails check_routed check_routed_fails vt_share vt_share_fails \
-        model_check bench ci ci_main signoff check_clock_latency check_clock_latency_fails \
+        model_check bench ci ci_flow ci_checks ci_eco1_start ci_eco1_finish signoff check_clock_latency check_clock_latency_fails \
         check_abutted_path check_abutted_path_fails scan_shift scan_shift_fails reset_xcheck check_clock_latency_signoff \
         reset_xcheck_fails reset_handshake_proof reset_handshake_proof_fails reset_xcheck_netlist \
         reset_xcheck_netlist_fails idle_power idle_power_fails path_classes tool_versions clean FORCE
@@ -533,22 +533,38 @@ release_views: $(addprefix $(VIEWS)/,$(RELEASE_FILES))
 # checks, the hand-off views with their Liberty and abstract checks, the
 # early sign-off on the placed layout, and the equivalence of the final
 # netlist with the RTL; then ECO 1's patched bench, its netlist change, its
-# layout, early sign-off and equivalence with the patched RTL.
-# The speed grade's flow, with its routed-layout check, early sign-off and
-# equivalence, runs beside the rest, and its log follows at the end.
+# layout, early sign-off and equivalence with the patched RTL; and the speed
+# grade's flow, with its routed-layout check, early sign-off and
+# equivalence.
+# Three makes run side by side on their own build folders: the grade, the
+# ECO and release 1.0. The patched source that the grade and the ECO share
+# is written first. The ECO's stage starts from release 1.0's routed layout,
+# so its second half starts only when release 1.0's flow has passed, and it
+# takes that layout and synthesis as they are (-o), so that only one make
+# checks release 1.0's stage inputs. The logs of the grade and the ECO follow
+# at the end.
 ci:
+	@$(MAKE) --no-print-directory $(ECO1)/source/applied $(ECO1)/design.json
 	@mkdir -p $(G1G2)
 	@$(MAKE) --no-print-directory grade_ci > $(G1G2)/ci.log 2>&1 & grade=$$!; \
-	 status=0; $(MAKE) --no-print-directory ci_main || status=1; \
-	 wait $$grade || status=1; cat $(G1G2)/ci.log; exit $$status
+	 $(MAKE) --no-print-directory ci_eco1_start > $(ECO1)/ci.log 2>&1 & eco=$$!; \
+	 status=0; $(MAKE) --no-print-directory ci_flow || status=1; \
+	 wait $$eco || status=1; \
+	 if [ $$status -eq 0 ]; then \
+	   $(MAKE) --no-print-directory -o $(BUILD)/synth.v -o $(BUILD)/final.odb ci_eco1_finish >> $(ECO1)/ci.log 2>&1 & eco=$$!; \
+	   $(MAKE) --no-print-directory ci_checks || status=1; \
+	   wait $$eco || status=1; \
+	 fi; \
+	 wait $$grade || status=1; cat $(ECO1)/ci.log $(G1G2)/ci.log; exit $$status
 
-ci_main: model_check bench $(BUILD)/final.gds check_routed check_routed_fails check_floorplan \
+ci_flow: model_check bench $(BUILD)/final.gds
+
+ci_checks: check_routed check_routed_fails check_floorplan \
     check_floorplan_fails vt_share vt_share_fails check_abutted_path check_abutted_path_fails \
     check_clock_latency check_clock_latency_fails scan_shift scan_shift_fails reset_xcheck reset_xcheck_fails \
     reset_handshake_proof_fails reset_xcheck_netlist reset_xcheck_netlist_fails idle_power idle_power_fails \
     check_liberty check_liberty_fails check_abstract check_abstract_pairs_fails check_abstract_fails check_abstract_grid \
-    check_abstract_grid_fails early equivalence fold_gate_copies_fails \
-    eco1_model_check eco1_bench eco1_netlist_check eco1 eco1_early eco1_equivalence eco1_views_match_fails
+    check_abstract_grid_fails early equivalence fold_gate_copies_fails
 
 # ---- Sign-off ----------------------------------------------------------------
 # The whole sign-off, then the project's own checks; every one runs, and the
@@ -671,6 +687,11 @@ eco1_views_match_fails:
 eco1_release_views: eco1_views
 	@mkdir -p views/release_1_1
 	cp $(addprefix $(ECO1)/views/,$(RELEASE_FILES)) views/release_1_1/
+
+# The ECO's halves of make ci
+ci_eco1_start: eco1_model_check eco1_bench $(ECO1)/synth.v $(ECO1)/libraries.txt
+
+ci_eco1_finish: eco1_netlist_check eco1 eco1_early eco1_equivalence eco1_views_match_fails
 
 # The ECO's sign-off mirrors make signoff.
 ECO1_OWN_CHECKS = check_routed vt_share check_clock_latency check_clock_latency_signoff check_abutted_path scan_shift \
