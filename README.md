@@ -155,8 +155,10 @@ grade` builds release 2.0's layout, `make grade_views` its views, and `make
 signoff_1g2` its sign-off and own checks (44 minutes in run S12).
 
 The project needs the installed `signoff` command, which is its sign-off,
-and the four tools named in tools/README.rst with their versions. Build
-results go to build/, which starts empty.
+and the four tools named in tools/README.rst with their versions. The
+flow reads the ASAP7 kit's files from the flow's install, which the
+environment variable FLOW_HOME must name. Build results go to build/,
+which starts empty.
 
 ## Layout of the repository
 
