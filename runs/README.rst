@@ -81,4 +81,7 @@ S12  477f4b4    4       sign-off     7.5      n/a       8.3    n/a      0       
 S13  97b24c9    4       release      16.3     n/a       13.0   n/a      0         29,877       release_2_0.rst
 S14  97b24c9    4       ECO release  9.9      n/a       9.7    n/a      0         29,894       release_2_0.rst
 S15  97b24c9    4       release      7.5      n/a       8.3    n/a      0         30,207       release_2_0.rst
+S16  97b24c9    4       release      16.3     n/a       13.0   n/a      0         29,877       release_2_0.rst
+S17  97b24c9    4       ECO release  9.9      n/a       9.7    n/a      0         29,894       release_2_0.rst
+S18  97b24c9    4       release      7.5      n/a       8.3    n/a      0         30,207       release_2_0.rst
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================

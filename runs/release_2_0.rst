@@ -91,18 +91,19 @@ which the ECO kept.
 3 Release runs
 ==============
 
-The release commit is 97b24c9. In one clean clone of it, with an empty
-HOME and a bare environment, the three release runs were made one after
-the other at SIGNOFF_CORES=8:
+The release commit is 97b24c9. The release runs were made twice in clean
+clones of it, each time with an empty HOME and the three runs one after the
+other at SIGNOFF_CORES=8:
 
 ::
 
-   make signoff       SIGNOFF_FLAGS=--release SIGNOFF_CORES=8     # S13, release 1.0
-   make signoff_eco1  SIGNOFF_FLAGS=--release SIGNOFF_CORES=8     # S14, release 1.1
-   make signoff_1g2   SIGNOFF_FLAGS=--release SIGNOFF_CORES=8     # S15, release 2.0
+   make signoff       SIGNOFF_FLAGS=--release SIGNOFF_CORES=8     # S13, S16: release 1.0
+   make signoff_eco1  SIGNOFF_FLAGS=--release SIGNOFF_CORES=8     # S14, S17: release 1.1
+   make signoff_1g2   SIGNOFF_FLAGS=--release SIGNOFF_CORES=8     # S15, S18: release 2.0
 
-The verdicts are given in the table below. A CI run from another clean
-clone of 97b24c9 ran beside S13 and passed in 42 minutes.
+The second set, S16 to S18, is the release's record, since it is the one in
+which every run and every own check finished. The verdicts of both sets
+are given in the table below.
 
 ==== ============ ======== =========================================================
 Run  Release      Minutes  Verdict
@@ -116,30 +117,60 @@ S15  2.0          over 45  SIGNOFF PASS, 30 passed (rebuilt 5/5, goals 2/2, reco
                            19/19); abstract and pin order equal to release 1.0's;
                            own checks through the reset check passed, the rest were
                            still running when the session ended
+S16  1.0          30       SIGNOFF PASS, 30 passed; every own check passed
+S17  1.1          37       SIGNOFF PASS, 31 passed; netlist change rederived
+                           (ECO NETLIST MATCHES), abstract and pin order equal to
+                           release 1.0's; every own check passed
+S18  2.0          37       SIGNOFF PASS, 30 passed; abstract and pin order equal to
+                           release 1.0's; every own check passed
 ==== ============ ======== =========================================================
 
-Both earlier releases rebuilt byte-equal to their release runs. S13's
-final DEF has the sha256 of eco/release_1_0.sha256
-(28919822509dfb49db76598f72ff63984542bc4ed9d31b573d308acd97d4bd18), and
-S14's ECO DEF that of S11
-(dbef75955fbd1011da4a3461f538b10b8eeb87f843d241732abc7b3d9bcf3061). Their
-figures repeat S10 and S11: setup +16.3 and +9.9 ps at SS, hold +13.0 and
-+9.7 ps at FF, idle power 10.0%, abutted path 383.2 ps in S13, clk latency
-366.5 ps at SS on the sign-off extraction in S13.
+The report lines of the second set are the following.
 
 ::
 
-   S13  SIGNOFF PASS hornpipe_mus: 30 passed; not applicable: frozen, antenna, levels, faults
-   S14  SIGNOFF PASS hornpipe_mus_eco1: 31 passed; not applicable: antenna, levels, faults
-   S15  SIGNOFF PASS hornpipe_mus_1g2: 30 passed; not applicable: frozen, antenna, levels, faults
+   S16  SIGNOFF PASS hornpipe_mus: 30 passed; not applicable: frozen, antenna, levels, faults
+   S17  SIGNOFF PASS hornpipe_mus_eco1: 31 passed; not applicable: antenna, levels, faults
+   S18  SIGNOFF PASS hornpipe_mus_1g2: 30 passed; not applicable: frozen, antenna, levels, faults
 
-S15's own checks passed in this order until the session ended: abstract
-and pin order equal to release 1.0's, routed layout, floorplan at start and
-placed, threshold share, clock latency on both extractions, abutted path,
-scan shift and the reset check on the RTL. The reset check on the
-netlist, idle power, Liberty accuracy, the abstract check and the abstract
-grid test had not finished, so S15 does not show every own check passing.
-Run S12, on the same layout, passed all of them.
+Every layout rebuilt byte-equal in both sets. The final DEF of S13 and S16
+has the sha256 of eco/release_1_0.sha256
+(28919822509dfb49db76598f72ff63984542bc4ed9d31b573d308acd97d4bd18), the ECO
+DEF of S14 and S17 that of S11
+(dbef75955fbd1011da4a3461f538b10b8eeb87f843d241732abc7b3d9bcf3061), and the
+grade's final DEF of S15 and S18 that of trial G5
+(2a5c537d06d8b808840102653b463d6cdedb53c43f96cd3db610ab147cfdf736).
+
+The figures of S16 and S17 repeat S10 and S11, and those of S18 repeat
+S12. They are given in the table below.
+
+=============================== ============== ============== ==============
+Figure                          S16 (1.0)      S17 (1.1)      S18 (2.0)
+=============================== ============== ============== ==============
+setup, SS                       +16.3 ps       +9.9 ps        +7.5 ps
+hold, FF                        +13.0 ps       +9.7 ps        +8.3 ps
+clk latency, sign-off SS        366.5 ps       366.8 ps       379.0 ps
+hclk latency, sign-off SS       258.0 ps       258.1 ps       239.9 ps
+abutted stream path slack       383.2 ps       378.3 ps       357.3 ps
+idle over full load             10.0%          10.0%          10.7%
+SLVT cells                      0 of 98,383    0 of 98,567    0 of 96,709
+scan shift                      4,096 bits through every chain, each run
+Liberty against flat timing     LIBERTY CHECK PASS at SS, TT and FF, each run
+=============================== ============== ============== ==============
+
+In S18 the own checks ran in this order and each passed: abstract and pin
+order equal to release 1.0's, routed layout, floorplan at start and placed,
+threshold share, clock latency on both extractions, abutted path, scan
+shift, the reset check on the RTL and on the netlist, idle power, Liberty
+accuracy (worst 6.1 ps, setup of hwdata[28] at SS), the abstract check and
+the abstract grid test (2,812 of 2,812 pins joined).
+
+An earlier attempt at the second set was made in a clone where no lock was
+at hand. Its release 1.0 run passed with the lock stage not applicable
+(29 passed), so it was stopped during release 1.1's run and the set was
+made again in a clone that has the lock. Two CI runs from clean clones ran
+beside S16 to S18 (commits b5586d4 and b9f588f) and passed in 19 minutes
+each.
 
 4 Not checked
 =============

@@ -20,9 +20,10 @@ doc/integration.rst section 9). Release 2.0 is the 1.2 GHz grade: release
 1.1's RTL laid out afresh at 0.833 ns on release 1.0's die, pins and
 abstract (doc/specification.rst section 12, runs/grade_1g2.rst,
 doc/integration.rst section 10). Its whole sign-off run S12 ended SIGNOFF
-PASS with every own check passing; its release runs are recorded in
-runs/release_2_0.rst, where the grade's run S15 ended SIGNOFF PASS with
-its last five own checks unfinished. Release 1.0 still rebuilds from this checkout with
+PASS with every own check passing, and its release runs S16 to S18
+(runs/release_2_0.rst) ended SIGNOFF PASS for all three releases with every
+own check passing. Release 2.0 (commit 97b24c9) is current at 1.2 GHz.
+Release 1.0 still rebuilds from this checkout with
 `make final views`, to a final DEF byte-equal to the released one, and
 `make signoff` signs it off; `make signoff_eco1` builds and signs off
 release 1.1 on it, and `make signoff_1g2` builds and signs off release
@@ -34,7 +35,7 @@ release 1.1 on it, and `make signoff_1g2` builds and signs off release
 |---|---|---|---|
 | 1.0 | 3865ba9 | S4, `make signoff SIGNOFF_FLAGS=--release` from a clean clone (runs/release_1_0.rst) | SIGNOFF PASS, 30 checks, every own check passed |
 | 1.1 | 698a7bb | S10 (`make signoff`) and S11 (`make signoff_eco1`), each with `SIGNOFF_FLAGS=--release`, one after the other from a clean clone (runs/release_1_1.rst) | S10: SIGNOFF PASS, 30 checks; S11: SIGNOFF PASS, 31 checks; every own check passed in both |
-| 2.0 (1.2 GHz) | 97b24c9 | S13 (`make signoff`), S14 (`make signoff_eco1`) and S15 (`make signoff_1g2`), each with `SIGNOFF_FLAGS=--release`, one after the other from a clean clone (runs/release_2_0.rst) | S13: SIGNOFF PASS, 30 checks; S14: SIGNOFF PASS, 31 checks; every own check passed in both; S15: SIGNOFF PASS, 30 checks; its own checks through the RTL reset check passed, and the last five (netlist reset, idle power, Liberty, abstract, abstract grid) had not finished when the session ended; S12 passed all of them on the same layout |
+| 2.0 (1.2 GHz) | 97b24c9 | S16 (`make signoff`), S17 (`make signoff_eco1`) and S18 (`make signoff_1g2`), each with `SIGNOFF_FLAGS=--release`, one after the other from a clean clone (runs/release_2_0.rst); an earlier set, S13 to S15, ended before S15's last five own checks had finished | S16: SIGNOFF PASS, 30 checks; S17: SIGNOFF PASS, 31 checks; S18: SIGNOFF PASS, 30 checks; every own check passed in all three, and each layout rebuilt byte-equal |
 
 The chip team takes views/release_1_1 for 1.1 GHz (or views/release_1_0)
 and views/release_2_0 for 1.2 GHz, with doc/integration.rst, from the
@@ -142,10 +143,12 @@ and bench, the derivation of the netlist change, the ECO layout, its
 early sign-off and its equivalence with the patched RTL. Beside these, in
 a second make of its own, it builds the 1.2 GHz grade's layout through
 routing and GDS and runs its routed-layout check, early sign-off and
-equivalence. A CI run from a clean clone of commit ee078cd with an empty HOME,
-run alone, took 30 minutes; the grade's equivalence failed in it, which
-b0700ca mended. A CI run from a clean clone of commit 97b24c9 passed in 42
-minutes, beside the release run S13.
+equivalence. Three makes run side by side: the grade's, ECO 1's (its
+model, bench and synthesis at once, its netlist change, layout and checks
+once release 1.0 is routed) and release 1.0's. CI runs from clean clones of
+commits b5586d4 and b9f588f with an empty HOME passed in 19 minutes each,
+beside the release runs S16 to S18; with the ECO's half after release
+1.0's checks, CI had taken 31 minutes (commit fcd32c2).
 `make final` builds the layout alone, `make views` the hand-off views, and
 `make signoff` rebuilds everything, runs the whole sign-off with
 `--record` and then the own checks (53 minutes in run S3). `make eco1`
