@@ -539,21 +539,24 @@ release_views: $(addprefix $(VIEWS)/,$(RELEASE_FILES))
 # Three makes run side by side on their own build folders: the grade, the
 # ECO and release 1.0. The patched source that the grade and the ECO share
 # is written first. The ECO's stage starts from release 1.0's routed layout,
-# so its second half starts only when release 1.0's flow has passed, and it
-# takes that layout and synthesis as they are (-o), so that only one make
-# checks release 1.0's stage inputs. The logs of the grade and the ECO follow
-# at the end.
+# so its second half starts only when release 1.0's flow and the ECO's first
+# half have passed, and it takes that layout and synthesis as they are (-o),
+# so that only one make checks release 1.0's stage inputs. The logs of the
+# grade and the ECO follow at the end.
 ci:
 	@$(MAKE) --no-print-directory $(ECO1)/source/applied $(ECO1)/design.json
 	@mkdir -p $(G1G2)
 	@$(MAKE) --no-print-directory grade_ci > $(G1G2)/ci.log 2>&1 & grade=$$!; \
 	 $(MAKE) --no-print-directory ci_eco1_start > $(ECO1)/ci.log 2>&1 & eco=$$!; \
-	 status=0; $(MAKE) --no-print-directory ci_flow || status=1; \
-	 wait $$eco || status=1; \
-	 if [ $$status -eq 0 ]; then \
-	   $(MAKE) --no-print-directory -o $(BUILD)/synth.v -o $(BUILD)/final.odb ci_eco1_finish >> $(ECO1)/ci.log 2>&1 & eco=$$!; \
+	 flow=0; $(MAKE) --no-print-directory ci_flow || flow=1; \
+	 start=0; wait $$eco || start=1; \
+	 status=$$((flow | start)); \
+	 if [ $$flow -eq 0 ]; then \
+	   if [ $$start -eq 0 ]; then \
+	     $(MAKE) --no-print-directory -o $(BUILD)/synth.v -o $(BUILD)/final.odb ci_eco1_finish >> $(ECO1)/ci.log 2>&1 & eco=$$!; \
+	   fi; \
 	   $(MAKE) --no-print-directory ci_checks || status=1; \
-	   wait $$eco || status=1; \
+	   if [ $$start -eq 0 ]; then wait $$eco || status=1; fi; \
 	 fi; \
 	 wait $$grade || status=1; cat $(ECO1)/ci.log $(G1G2)/ci.log; exit $$status
 
