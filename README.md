@@ -145,10 +145,11 @@ a second make of its own, it builds the 1.2 GHz grade's layout through
 routing and GDS and runs its routed-layout check, early sign-off and
 equivalence. Three makes run side by side: the grade's, ECO 1's (its
 model, bench and synthesis at once, its netlist change, layout and checks
-once release 1.0 is routed) and release 1.0's. CI runs from clean clones of
-commits b5586d4 and b9f588f with an empty HOME passed in 19 minutes each,
-beside the release runs S16 to S18; with the ECO's half after release
-1.0's checks, CI had taken 31 minutes (commit fcd32c2).
+once release 1.0 is routed) and release 1.0's. A CI run from a clean clone
+of commit a07d28f with an empty HOME, run alone, passed in 15 minutes, and
+runs of b5586d4 and b9f588f passed in 19 minutes each beside the release
+runs S16 to S18. With the ECO's half after release 1.0's checks, CI had
+taken 31 minutes (commit fcd32c2).
 `make final` builds the layout alone, `make views` the hand-off views, and
 `make signoff` rebuilds everything, runs the whole sign-off with
 `--record` and then the own checks (53 minutes in run S3). `make eco1`
