@@ -12,7 +12,12 @@ set report [open $build/reports/${stage}_classes.rpt w]
 proc worst {label args} {
   global report
   puts $report "\n$label"
-  write_paths $report [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+  set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+  if {[llength $paths] == 0} {
+    puts $report "none"
+    return
+  }
+  write_paths $report $paths
 }
 
 worst "west inputs to skid register" -from [get_ports {ld_in_*}]
