@@ -434,9 +434,10 @@ Item                           Release 1.1 against release 1.0
 ============================== ==============================================
 Views                          views/release_1_1 beside views/release_1_0
 Abstract, pin order            unchanged
-Liberty models                 569 of 4,256 tables at SS moved by more than
-                               1 ps (median 3.0 ps, at most 25.8 ps, the hold
-                               of ld_in_data[86], which gained a hold
+Liberty models                 568 of 4,256 tables at SS moved by more than
+                               1 ps and one changed its size (median
+                               3.0 ps, at most 25.8 ps, the hold of
+                               ld_in_data[86], which gained a hold
                                buffer), listed in runs/release_1_1_liberty.txt;
                                the larger moves come from new wires beside
                                25 west inputs, tap buffers on three skid

@@ -109,24 +109,83 @@ cells.
 ------------------------------
 
 The Liberty models of release 1.1 differ from those of release 1.0 by more
-than 5 ps in 158 lines of runs/release_1_1_liberty.txt over SS, TT and FF.
+than 5 ps in 161 lines of runs/release_1_1_liberty.txt over SS, TT and FF.
 Their causes were traced in release 1.0's final DEF (R12, rebuilt
-byte-equal in S4 and S10) and the final DEF of E1. The two DEFs were
-compared net by net and cell by cell. The worst late and early path through
-each moved port was timed in both layouts at SS and FF, on the extraction
-and constraints from which each release's views were written and with the
-port delays at 0, and the two were compared stage by stage.
+byte-equal in S4 and S10, sha256 2891982250...d4bd18) and the final DEF of
+E1 (byte-equal to S11's, sha256 dbef75955f...9bcf3061) by the two commands
+below.
+
+::
+
+   make release_1_1_layout_compare    # scripts/compare_layouts.py
+   make release_1_1_port_paths        # scripts/port_paths.tcl
+
+The first compares the two DEFs cell by cell and net by net, and lists each
+changed cell and net with the wire segments that it kept. The second times
+the worst late and early path through each port of the table below, and
+through the five rerouted port nets, in each layout at SS and FF. It uses
+the libraries, constraints and extraction from which each release's views
+were written, with the port delays at 0, and compares the two layouts path
+by path and stage by stage. Its extraction of E1 at SS equals the SPEF of
+the ECO build's views apart from the header. The figures of this section
+come from one run of each command on those two DEFs, unless they are marked
+as a reading. ``make compare_layouts_fails`` moves one wire segment of a
+port net (``ld_in_valid``) and one of a clock net (``htree_bar_clock``) in a
+copy of release 1.0's DEF, and the comparison names exactly those two nets
+and exits 1.
+
+The comparison of the two DEFs gives the figures in the table below.
+
+======================== =====
+Figure                   Count
+======================== =====
+Cells added              383
+Cells removed            199
+Cells moved              0
+Cells retyped            0
+Fill cells added         320
+Fill cells removed       307
+Nets added               389
+Nets removed             197
+Nets with pins changed   310
+Nets rerouted            180
+Port nets changed        5
+Clock nets changed       12
+======================== =====
 
 No cell of release 1.0 changed its type or its place in E1. Of release
 1.0's nets, 310 gained or lost pins and 180 more had wires moved by the
 router while it routed the changed nets again. No port net gained or lost
 a pin. Five port nets had a few segments rerouted (``ld_in_data[135]``,
-``[175]``, ``[208]``, ``[243]`` and ``[255]``), which changed them by
-0.4 fF at most. No clock buffer or gate of a port register was changed.
-Only two branches of the west band tap (8 of 184 segments) and the leaf
-that fed the two swapped clock gates were rewired among the clock nets, and
-the clock arrival at each timed port register moved by less than 1 ps at
-SS.
+``[175]``, ``[208]``, ``[243]`` and ``[255]``, each keeping all but 1 to 10
+of its 21 to 40 segments). That changed them by 0.4 fF at most and the
+delay of their own stage by 0.1 ps at most. No clock buffer or gate of a
+port register was changed.
+
+The record said before that only two branches of the west band tap and the
+leaf that fed the two swapped clock gates were rewired among the clock
+nets. The comparison does not repeat that. It finds 12 clock nets changed,
+as given in the table below.
+
+=========================================== ==================== ===============
+Clock net                                   Change               Segments kept
+=========================================== ==================== ===============
+``clknet_1_0__f_htree_tap_band_west_clock`` rerouted             110 of 117
+``clknet_3_0__f_htree_tap_band_west_clock`` rerouted             66 of 67
+``clknet_leaf_7_u_load_port__01026_``       swapped gates' loads 18 of 75
+``u_load_port.u_frame._0010_``, ``_0011_``  clock buffer driver  32 of 105,
+                                                                 16 of 91
+7 outputs of clock gates                    rerouted             92 to 100%
+=========================================== ==================== ===============
+
+The two branches of the west band tap kept 176 of their 184 segments, as
+recorded. The counters' clock nets were rewired as section 2 describes. The
+other seven are the outputs of clock gates in write queue 4 (two), the
+mirror, the AHB slave, the core registers, job control and the read
+handshake, where the router moved 0 to 9 segments of each
+(``u_sequencer.u_ahb_slave._002_`` kept all 88 of its segments and gained
+one). Where a timed path kept its register, the clock arrival at that
+register moved by 0.9 ps at most at SS and 0.4 ps at most at FF.
 
 The causes are given by arc in the table below, with the change of the
 timed paths from release 1.0 to E1, on the port's rising or falling edge,
@@ -140,14 +199,18 @@ Arc                              Lines Cause                            SS (ps) 
 ``ld_in_data[86]`` setup               hold pad before the register     +17.5          +5.9
 25 ``ld_in_data`` bits, setup    103   new wires beside the input nets  +4.1 to +15.0  +2.4 to +6.9
 25 ``ld_in_data`` bits, hold           new wires beside the input nets  -3.8 to -11.8  -1.9 to -5.4
-``ld_out_valid``                 11    tap buffer on the register       +16.3          +7.5
+``ld_out_valid``                 11    tap buffer on the register       +16.3          +7.4
 ``ld_in_ready``                  12    tap buffer, rerouted output net  +11.1          +6.3
 ``ld_out_first``                 4     tap buffer on the register       +6.6           +2.9
 ``hrdata[0]``                    6     new loads on the address flops   +15.8          +7.2
 ``hreadyout``, ``hresp``         7     new loads on the address flops   +11.9          +6.6
-``clk`` minimum period           2     new counter path                 +5.8           +1.9
+``clk`` minimum period           2     new counter path (SS)            +5.8           +1.9
 ``ld_out_data[1]``, [3], [217]   3     none, other table index points   +0.4           +0.2
 ================================ ===== ================================ ============== ==============
+
+The run repeats every change in the table except one. The table gave
++7.5 ps for ``ld_out_valid`` at FF, and the run gives +7.448 ps, so that
+figure is corrected to +7.4 ps.
 
 ``ld_in_data[86]`` gained the hold pad described above
 (``eco_hold_pad21617``), which delays the early path to ``main_data[86]``
@@ -159,60 +222,80 @@ the west edge 121.5 to 146.4 um from the south edge. E1 placed the new
 cells of the counters (149), of the sequencer's read path (87) and of the
 gate enable (14) 120 to 142 um from the south edge and 7 to 92 um from the
 west edge, across the nets from these bits' input buffers to the skid
-registers. No cell on these paths changed. On 8 paths every net kept its
-wires, and on 17 the router moved a few segments (at most 3.3 um more
-wire, on ``ld_in_data[146]``). The nets of each path gained 1.2 to 3.6 fF,
-mostly as coupling to the ECO's new nets and to the nets it reconnected,
-and the input buffer is the stage that slows. On ``ld_in_data[171]``,
-``net7478`` went from 13.8 to 17.0 fF and ``input7478`` from 49.1 to
-57.1 ps at SS.
+registers. These positions and counts are a reading of the DEF's pins and
+of the comparison's listing, which no committed script repeats. No cell on
+these paths changed. On the late paths of 8 bits every net kept its wires,
+and on 17 the router moved a few segments (at most 3.3 um more wire, on
+``ld_in_data[146]``). The nets of each path that kept its register gained
+1.2 to 3.6 fF, and the input buffer is the stage that slows. These three
+figures are read by hand from the path reports and the listing, which no
+committed script joins. The scripts do not split the added capacitance
+into coupling and ground, so its cause (coupling to the ECO's new nets and
+to the nets that it reconnected) is a reading that the repository can't
+repeat. On ``ld_in_data[171]``, ``net7478`` went from 13.8 to 17.0 fF and
+``input7478`` from 49.1 to 57.1 ps at SS. Four of the 100 timed paths of
+the 25 bits at SS end at the other skid register in E1 (the late paths of
+``[230]`` rising and ``[171]`` falling, and the early rising paths of
+``[192]`` and ``[251]``), because the ECO slowed one of two close paths.
 
 The new logic reads ``out_valid``, ``main_first`` and ``in_ready``
 through the tap buffers of section 2 (``eco1_tap_2``, ``_1`` and ``_0``),
 and the registers' clock-to-output delays rose by 10.4, 4.3 and 3.1 ps at
-SS. The taps were meant to stand at their drivers, but the later passes of
-the placement of added cells move them toward their loads, and
-``eco1_tap_2`` and ``eco1_tap_0`` ended 4.3 and 4.9 um north of their
-registers. ``ld_in_ready``'s output buffer is also driven
-through ``u_load_port._01031_``, which lost a removed cell of the old gate
-enable and was routed again (7 of 81 segments kept). Its wire delay rose
-from 7.6 to 12.0 ps at SS.
+SS for a rising output. The taps were meant to stand at their drivers, but
+the later passes of the placement of added cells move them toward their
+loads, and ``eco1_tap_2`` and ``eco1_tap_0`` ended 4.3 and 4.9 um north of
+their registers (a reading of the listing and the DEF).
+``ld_in_ready``'s output buffer is also driven through
+``u_load_port._01031_``, which lost a removed cell of the old gate enable
+and was routed again (7 of 81 segments kept). Its wire delay rose from 7.6
+to 12.0 ps at SS.
 
-The new read logic loads the AHB slave's
-``capture_address[1]`` to ``[11]`` directly. ``capture_address[6]`` and
-``[5]`` gained three pins each and 14.4 and 12.6 ps of clock-to-output at
-SS, and the worst paths to ``hrdata[0]``, ``hreadyout`` and ``hresp`` now
-start there, in place of ``capture_address[8]`` and ``[3]``.
+The new read logic loads the AHB slave's ``capture_address[1]`` to
+``[11]`` directly. The nets of ``capture_address[6]`` and ``[5]`` gained
+three pins each, and the worst paths to ``hrdata[0]``, ``hreadyout`` and
+``hresp`` on the edge that moved more now start there, in place of
+``capture_address[8]`` and ``[3]``. Their clock-to-output delays in E1 are
+120.7 and 115.0 ps at SS. The rises of 14.4 and 12.6 ps that the record
+gave for them are a reading that the repository can't repeat, because
+release 1.0's worst paths do not pass these registers.
 
 The models give ``clk`` the clock period less the worst setup slack
 between registers as its minimum period. That slack was 19.5 ps at SS in
-release 1.0, at lane 2's ``imag_square_high[20]``, which E1 keeps. E1's
-new counter path to ``stray_count[15]`` has 13.7 ps, so the arc rose from
-889.5 to 895.3 ps. The FF figure is the models' own, as that path was not
-timed at FF.
+release 1.0, at lane 2's ``imag_square_high[20]``. E1's new counter path to
+``stray_count[15]`` has 13.7 ps, so the arc rose from 889.5 to 895.3 ps. At
+FF the worst path between registers runs from the load port's mirror
+(``stage_slot_entry[24]``) to write queue 0 in both layouts, not through
+the counters, and its slack fell from 415.0 to 413.1 ps. That repeats the
+models' +1.9 ps, which the record had left untimed.
 
 ``ld_out_data[1]`` at FF, ``[3]`` at SS and ``[217]`` at TT did not move.
-Their model tables have other load index points in the two releases, and
-runs/release_1_1_liberty.txt compares the values point by point. On common
-points they differ by 0.8 ps at most. The listing gives no figure for a
-table whose number of points changed, so ``hreadyout`` at TT (8.2 ps) and
-the early ``ld_out_valid`` at TT (9.9 ps) are not among the 158 lines,
-although they moved for the causes above.
+Their model tables have other load index points in the two releases,
+which the listing marks as other axes, and on their common points they
+differ by 0.41 ps at most. The listing also gives each table whose number
+of points changed, with its largest difference on the common points, such
+as ``hreadyout`` at TT (8.2 ps) and the early ``ld_out_valid`` at TT
+(9.9 ps), which moved for the causes above. The first version of the
+comparison ignored the index axes and gave no figure for a table of
+another size, so this record first counted 158 lines over 5 ps. Most of
+the other axis changes in the listing are constraint tables whose last
+slew point moved by less than 1 ps.
 
 Where a model table was compared at zero input slew and the port's load,
 it agreed with the timed change within 0.8 ps (``ld_in_data[86]`` and
-``[171]`` and the six output ports above). Only the worst path through
-each port was timed, and TT was not timed, although every TT line belongs
-to a port traced above. Coupling was counted as grounded capacitance, as
-in the flow's timing, and no crosstalk analysis was made. The lines
-between 1 and 5 ps were not traced one by one. The comparison and the
-timing were made with scripts that are not kept in the repository.
+``[171]`` and the six output ports above). That comparison was made by
+hand and is a reading that the repository can't repeat. Only the worst
+path through each port was timed, and TT was not timed, although every TT
+line belongs to a port traced above. Coupling was counted as grounded
+capacitance, as in the flow's timing, and no crosstalk analysis was made.
+The lines between 1 and 5 ps were not traced one by one.
 
 Nets that reach a port are kept out of a later ECO's reroute unless the
 change needs them. In E1 that rule would have kept the wires of the five
-port nets above, whose reroute moved no arc, and of ``u_load_port._01031_``,
-which only lost a load. The rest came from loads that the change needed and
-from new wires beside the stream inputs, which the rule does not cover.
+port nets above, whose reroute moved their own stage by 0.1 ps at most,
+and of ``u_load_port._01031_``, which only lost a load. The arcs of the
+five ports moved by 0.6 to 3.8 ps at SS, mostly at their input buffers, as
+for the 25 bits. The rest came from loads that the change needed and from
+new wires beside the stream inputs, which the rule does not cover.
 
 4 Sign-off of the ECO
 =====================
