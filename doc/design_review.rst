@@ -156,3 +156,38 @@ DR-30 The limits give the stream ports 35%, which as an        minor    The sect
       external delay would leave 65% inside each instance and           since the constraints give the outside 65%                 delays
       130% of the period across an abutment.                            (section 9).
 ===== ======================================================== ======== ========================================================== ================================================
+
+5 Review of the spare cells
+===========================
+
+The spare-cell section of the specification (section 10.4) was read from
+the requirements and that section alone, with the kit's abstracts and
+Liberty files to check figures. Its faults are listed in the table below.
+The cell table, its widths and area, the tie pin counts and the area range
+were recomputed and held.
+
+===== ======================================================== ======== ========================================================== ================================================
+ID    Failing case                                             Severity Fix                                                        Covered by
+===== ======================================================== ======== ========================================================== ================================================
+DR-31 The module count was left to the spread, and synthetic   serious  The count comes from a dry run of the site query on        trial P1 and the stage report; sign-off goal on
+      floorplans gave 101 to 120 modules, while the sign-off            release 1.1's layout (104 modules), and the area line and  cells_added (run record "Spare cells")
+      bound of 5% around 2,704 cells allows 99 to 109.                  the sign-off bound follow it.
+DR-32 A Gram macro over a square's center moves its module 9   minor    The bounds are dropped; the third pass closes any gap, and stage report and spare table: farthest cell
+      um or more off center, so the stated 21.6 and 28.1 um             the stage and the spare table report the farthest cell.    23.25 um
+      bounds of the second pass are false.
+DR-33 In the hot east band the third pass gave up on cells 31  minor    The third pass takes the nearest cool legal site within 30 stage report: no cell beyond 30 um
+      um from every module, because their own places had no             um of the cell.
+      cool bin within 6.48 um, although a cool site 10.5 um
+      away would serve.
+DR-34 The leakage was 1.9 nW a module at TT; the kit gives     minor    Corrected to 3.85 nW at TT and 53 nW at SS, with the       idle power check of release 1.2 (TT)
+      3.85 nW (the VSS entries are zero and were averaged in),          corner of the idle figure named.
+      and at SS the idle ratio moves by 0.014 points.
+DR-35 A spare clock gate on a leaf net adds about 50 ps at SS  minor    The ECO rules say that a spare gate taps the input of the  rules in the specification and the integration
+      to its group's insertion delay, and its test enable               leaf buffer and takes scan_en; a BUFx2 gives about 18 ps   notes; no clock gate ECO was run
+      stays tied low, so the group stops in shift.                      of hold delay at FF.
+DR-36 A spare flip-flop used for a function stays off the      minor    The ECO rules say how a used flop joins a chain; the       spares_floorplan and spares_floorplan_fails in
+      chains, and the 208 unused spare scan flops would fail a          floorplan check counts only tied spares apart and fails    CI
+      check that every scan flop is on a chain.                         when a module loses its tie net's name.
+DR-37 Each spare flip-flop's clock pin is unclocked, 208 pins  minor    None needed: the pins are tied low, so they carry a        sign-off constrained check on release 1.2
+      that the plan did not mention.                                    constant. The plan now says so.                            (check_setup clean)
+===== ======================================================== ======== ========================================================== ================================================

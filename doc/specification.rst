@@ -556,6 +556,148 @@ Signals stay on M1 to M7. With the sign-off command's IR analysis (supplies
 at the M9 pins and the macro powers of the specification), the static drop
 of run R11 is 1.99% on VDD and 1.36% on VSS.
 
+10.4 Spare cells
+----------------
+
+Release 1.2 is release 1.1's routed layout with spare cell modules added in
+the base layers, so that a functional fix found after the base layers are
+made can be wired by changing metal and via layers alone. A module is a
+small cluster of tied-off cells. Its inputs can be freed from their tie
+nets and its outputs joined to the logic by metal edits. Release 1.2 keeps
+release 1.1's function, pins, abstract, clock trees and timing.
+
+The functions of a module are those that metal fixes most often need,
+taken from the cells that release 1.1's netlist and ECO 1's edits use most.
+Inverters and buffers are the largest groups in both (30,792 of 98,567
+cells in the netlist, and 123 of ECO 1's 372 added cells). ECO 1 also used
+AND, OR, AND-OR and OR-AND gates, NAND2 and XOR2, and the netlist holds
+1,547 NAND2, 1,238 NOR2 and 2,041 XOR2 and XNOR2 cells. The kit has no
+multiplexer cell, so an AO22 with a spare inverter on one select input
+serves as one. Every module cell is RVT, which holds the leakage low and
+keeps release 1.0's abstract, since any SLVT cell adds implant
+obstructions to it (trial G2 of the speed grade). The cells of one module
+are given in the table below (widths from the kit's abstracts, rows
+0.27 um high).
+
+=============== ===== ========== =====================================
+Cell            Count Width (um) Use
+=============== ===== ========== =====================================
+INVx2           4     0.216      inversion, select of a multiplexer
+BUFx2           2     0.270      buffering, hold delay
+NAND2x1         2     0.324
+NOR2x1          2     0.324
+AND2x2          1     0.324
+OR2x2           1     0.324
+AOI21x1         1     0.432
+OAI21x1         1     0.432
+AO21x1          1     0.324
+OA21x2          1     0.378
+AOI22x1         1     0.540
+OAI22x1         1     0.540
+AO22x1          1     0.486      multiplexer, with an inverter
+XOR2x2          1     0.594
+XNOR2x2         1     0.594
+SDFHx1          2     1.350      scan flip-flop, as the design's own
+ICGx4           1     1.134      clock gate, as the design's own
+TIEHIx1         1     0.162      tie-high of the module
+TIELOx1         1     0.162      tie-low of the module
+=============== ===== ========== =====================================
+
+A module has 26 cells, 11.826 um of row and 3.193 um2.
+
+The amount is about 2% of the standard-cell area, which was 15,895 um2 in
+run S5, so 280 to 360 um2, or 88 to 112 modules. The count follows from the
+spread below, and a dry run of the site query on release 1.1's layout
+(trial P1 of the run record "Spare cells") gives 104 modules: 10 from the
+first pass, 94 from the second and none from the third. That is 2,704
+cells and 332 um2 (2.1%). The sign-off of release 1.2 holds the cells
+added to within 5% of 2,704.
+
+The modules are spread so that no standard cell of the five units is more
+than 30 um (Manhattan) from a module's center. The stage finds the sites
+by query on release 1.1's layout, in three passes.
+
+1. Two modules go to each unit where functional fixes are likeliest: the
+   sequencer's job control, its register file, the load port's frame
+   control (with ECO 1's cells), the factor unit with the step control, and
+   the argmax tree. Their sites are the centers of the two halves into
+   which that unit's cells divide (two-means on the cells' places).
+2. A grid of 21.6 um squares, from the core's lower left corner, covers
+   the core, and every square that holds cells of the units gets one
+   module at the legal site nearest its center. Where a macro covers the
+   center, that site can lie 10 um or more away, so the grid alone bounds
+   no distance.
+3. Any cell that is still more than 30 um from every module gets a module
+   at the legal site outside the hot bins nearest to it within 30 um,
+   farthest cell first. The stage reports the farthest cell from a
+   module.
+
+A site is legal where the module's rows are free of macros and their
+halos, since the halos have no rows. A site is moved off the hottest bins
+of release 1.1's global route: bins of 5.4 um that hold 8 or more gcell
+edges over the routing reserve. In release 1.0's global route 31 of the
+bins were that hot, along the east band between 108 and 140 um from the
+south edge and in two spots of the west band. In the first two passes the site moves to the nearest point up to 6.48 um
+away whose bin is cooler. Where no such point exists, the module is left
+out and the third pass covers its cells, or the stage reports the cells
+that are then farther than 30 um, with their region.
+
+Each cell of a module, widest first, takes the free place on the site grid
+nearest the module's site. Fill is taken out for that step, put back in
+its old places where no module cell stands, and new fill closes the gaps.
+No cell of release 1.1 moves or goes, fill aside. A free place also keeps
+0.1 um from every M1 and M2 wire and via of a clock net or a port net,
+because a spare cell under such a wire needs its track for the tie net,
+and the router would then move the clock or port wire (trial P3 of the run
+record).
+
+Every input of a module cell connects to a tie cell of its own module,
+never straight to a rail, so that a metal edit can free it by cutting one
+branch of a tie net. The inputs of the NAND, AND, AND-OR, AND-OR-invert,
+XOR and XNOR gates go to the tie-high cell (24 pins), and all others to
+the tie-low cell (33 pins). The flip-flops' clock, data, scan-in and
+scan-enable pins and the clock gate's clock and enable pins are therefore
+low. Spare flip-flops and clock gates join no clock tree and no scan
+chain, and the 8 chains keep their 4,096 bits. The outputs of the spare
+cells are left open.
+
+The spare and tie cells are named ``spare_NNN_FUNCTION_K`` with the module
+number NNN (``spare_017_nand2_1``, ``spare_017_tielo_0``), and their tie
+nets ``spare_NNN_tie_high`` and ``spare_NNN_tie_low``. All of them are
+dont_touch in the database, so that later repairs leave them alone and an
+ECO finds them by the prefix ``spare_``. A table of the modules, with each
+cell's place and its free pins, is delivered with release 1.2's views.
+
+A module leaks about 3.85 nW at TT and 53 nW at SS (the kit's figures
+averaged over the input states, of which the flip-flops and the clock gate
+are 26%), so the modules together leak 0.40 uW at TT and 5.5 uW at SS.
+Release 1.1's idle power was 3.50 mW against 34.92 mW of standard cells at
+TT (10.0%, run S11), so the idle ratio moves by about 0.001 points. The
+spare cells draw no switching current, and the static IR drop (1.18% and
+1.09% in run S11) does not move measurably. The idle check and the IR analysis of
+release 1.2's sign-off give the figures with the modules in.
+
+The tie nets are new and short, and every other net keeps its wires unless
+the router has to move a segment to make room. No port net and no clock
+net is routed again, which ``make spares_layout_compare`` checks against
+release 1.1's DEF. The bound on rerouted nets in the sign-off is taken from
+the trials of the stage. The spare flip-flops' clock pins are tied low, so
+they carry a constant and start no timing path.
+
+A metal-only ECO that takes spare cells follows three rules.
+
+1. A spare flip-flop that takes a function gets its scan enable from
+   ``scan_en`` and its scan input spliced into the chain of its clock, or
+   the ECO's sign-off gives the reason why it stays off the chains. The
+   flip-flop has only an inverted output (QN), and the chain grows by one
+   bit, which the scan shift test must then expect.
+2. A spare clock gate takes its clock from the input of the leaf buffer
+   that drives the group, not from a leaf net, and its test enable from
+   ``scan_en``. At a leaf it would add about 50 ps at SS to the group's
+   insertion delay.
+3. A spare BUFx2 adds about 18 ps at FF, so a hold fix of more than one
+   buffer takes buffers from several modules.
+
 11 Test
 =======
 
