@@ -204,3 +204,60 @@ set eco_hold_cell    BUFx2_ASAP7_75t_R
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
   source flow/grade_$::env(FLOW_GRADE).tcl
 }
+
+# ---- Spare cells -------------------------------------------------------------
+# One module's cells (master and count), all RVT. Inputs of the gates named
+# in spare_tie_high go to the module's tie-high cell, every other input to
+# its tie-low cell.
+set spare_prefix        spare_
+set spare_cells {
+  INVx2_ASAP7_75t_R   4  inv
+  BUFx2_ASAP7_75t_R   2  buf
+  NAND2x1_ASAP7_75t_R 2  nand2
+  NOR2x1_ASAP7_75t_R  2  nor2
+  AND2x2_ASAP7_75t_R  1  and2
+  OR2x2_ASAP7_75t_R   1  or2
+  AOI21x1_ASAP7_75t_R 1  aoi21
+  OAI21x1_ASAP7_75t_R 1  oai21
+  AO21x1_ASAP7_75t_R  1  ao21
+  OA21x2_ASAP7_75t_R  1  oa21
+  AOI22x1_ASAP7_75t_R 1  aoi22
+  OAI22x1_ASAP7_75t_R 1  oai22
+  AO22x1_ASAP7_75t_R  1  ao22
+  XOR2x2_ASAP7_75t_R  1  xor2
+  XNOR2x2_ASAP7_75t_R 1  xnor2
+  SDFHx1_ASAP7_75t_R  2  flop
+  ICGx4_ASAP7_75t_R   1  clock_gate
+}
+set spare_tie_high_cell TIEHIx1_ASAP7_75t_R
+set spare_tie_low_cell  TIELOx1_ASAP7_75t_R
+set spare_tie_high      {nand2 and2 aoi21 ao21 aoi22 ao22 xor2 xnor2}
+
+# Units where fixes are likeliest get two modules each, at the two-means
+# centres of their cells.
+set spare_priority_units {
+  job_control     {u_sequencer.u_job_control.*}
+  core_registers  {u_sequencer.u_core_registers.*}
+  frame_control   {u_load_port.u_frame.* eco1_u_load_port.u_frame.*}
+  factor_control  {u_compute_core.u_factor_unit.* u_compute_core.u_step_control.*}
+  argmax          {u_compute_core.u_argmax_tree.*}
+}
+set spare_priority_count 2
+
+# Spread: a module in every grid square that holds cells, and no cell
+# farther than the reach (Manhattan) from a module.
+set spare_grid_pitch    21.6
+set spare_reach         30.0
+set spare_module_rows   4
+
+# Hot bins of the global route: a site moves up to the shift away from a bin
+# with this many gcell edges over the reserve.
+set spare_hot_bin       5.4
+set spare_hot_edges     8
+set spare_site_step     1.08
+set spare_site_shift    6.48
+
+# Spare cells keep this far (um) from the wires of clock and port nets on
+# these layers, so that their tie nets need no track of those nets.
+set spare_clear_layers  {M1 M2}
+set spare_wire_keep     0.1

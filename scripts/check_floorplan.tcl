@@ -4,7 +4,8 @@
 
 # CHECK_DEF names the layout and CHECK_STAGE what it is held to: a layout at
 # the start (after the scan swap) meets the starting utilization, a placed one
-# also its channel density and scan chains.
+# also its channel density, lane tiles and scan chains, and a final one all
+# that a placed one does but the lane tiles.
 
 source flow/settings.tcl
 source scripts/pin_rules.tcl
@@ -265,7 +266,7 @@ foreach inst $macros {
   set densest [expr {max($densest, $density)}]
 }
 verdict [expr {[llength $bad] == 0}] channels/clear [join [lrange $bad 0 5] {, }]
-if {$stage eq "placed"} {
+if {$stage in {placed final}} {
   verdict [expr {$densest <= $channel_cell_density}] channels/density \
     [format "densest channel %.1f%% cells (at most %.0f%%)" [expr {100 * $densest}] [expr {100 * $channel_cell_density}]]
 }
@@ -285,8 +286,11 @@ verdict [expr {[llength $bad] == 0}] channels/keep_out "no cell within $macro_ha
 
 # ---- Lane tiles --------------------------------------------------------------
 # Placed lane cells lie in their own tile, widened into the band by the
-# region's reach.
-if {$stage eq "placed"} {
+# region's reach. The region binds the placer alone: the clock tree and
+# repair stages legalize without it, and in release 1.0's final layout 15
+# cells of lane 1's gain pipeline stand just outside. A final layout
+# therefore lists the cells outside without a verdict.
+if {$stage in {placed final}} {
   set outside {}
   set counted 0
   for {set lane 0} {$lane < $lanes} {incr lane} {
@@ -307,8 +311,12 @@ if {$stage eq "placed"} {
       }
     }
   }
-  verdict [expr {[llength $outside] == 0 && $counted > 0}] lanes/tiles \
-    "$counted lane cells, [llength $outside] outside their tile; [join [lrange $outside 0 5] {, }]"
+  set detail "$counted lane cells, [llength $outside] outside their tile; [join [lrange $outside 0 5] {, }]"
+  if {$stage eq "placed"} {
+    verdict [expr {[llength $outside] == 0 && $counted > 0}] lanes/tiles $detail
+  } else {
+    puts [format "NOTE %-25s %s" lanes/tiles "not held at the final stage: $detail"]
+  }
 }
 
 # ---- Pins --------------------------------------------------------------------
@@ -458,11 +466,35 @@ proc is_first_stage {inst clock} {
                 && [source_port [[[$load getInst] findITerm CLK] getNet]] eq $clock}]
 }
 
-if {$stage eq "placed"} {
+# Spare flip-flops and clock gates stay off the chains and scan_en. A cell
+# counts as spare only by its name and with every input on a tie-low net of
+# the spare modules.
+proc is_tied_spare {cell} {
+  global spare_prefix
+  if {![string match ${spare_prefix}* [$cell getName]]} {
+    return 0
+  }
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match ${spare_prefix}*_tie_low [$net getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+if {$stage in {placed final}} {
   set scan_flops {}
+  set spare_flops 0
   foreach cell $cells {
     if {[string match SDFH* [[$cell getMaster] getName]]} {
-      lappend scan_flops $cell
+      if {[is_tied_spare $cell]} {
+        incr spare_flops
+      } else {
+        lappend scan_flops $cell
+      }
     }
   }
   set stitched 0
@@ -514,18 +546,22 @@ if {$stage eq "placed"} {
     incr stitched $length
   }
   verdict [expr {[llength $bad] == 0}] scan/chains "$chain_count chains of [join $lengths /] flops, one clock each; [join $bad {, }]"
-  verdict [expr {$stitched == [llength $scan_flops]}] scan/coverage "$stitched of [llength $scan_flops] scan flops on a chain"
+  verdict [expr {$stitched == [llength $scan_flops]}] scan/coverage \
+    "$stitched of [llength $scan_flops] scan flops on a chain, $spare_flops tied spare flops apart"
 
   set bad 0
+  set spares 0
   foreach cell $cells {
     set master [[$cell getMaster] getName]
     if {[string match SDFH* $master] || [string match ICG* $master]} {
-      if {[source_port [[$cell findITerm SE] getNet]] ne $scan_enable} {
+      if {[is_tied_spare $cell]} {
+        incr spares
+      } elseif {[source_port [[$cell findITerm SE] getNet]] ne $scan_enable} {
         incr bad
       }
     }
   }
-  verdict [expr {$bad == 0}] scan/enable "$bad scan flops and clock gates not on $scan_enable"
+  verdict [expr {$bad == 0}] scan/enable "$bad scan flops and clock gates not on $scan_enable, $spares tied spares apart"
 }
 
 # ---- Verdict -----------------------------------------------------------------
