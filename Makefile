@@ -553,7 +553,7 @@ ci:
 	 status=$$((flow | start)); \
 	 if [ $$flow -eq 0 ]; then \
 	   if [ $$start -eq 0 ]; then \
-	     $(MAKE) --no-print-directory -o $(BUILD)/synth.v -o $(BUILD)/final.odb ci_eco1_finish >> $(ECO1)/ci.log 2>&1 & eco=$$!; \
+	     $(MAKE) --no-print-directory -o $(BUILD)/synth.v -o $(BUILD)/final.odb ci_eco1_finish ci_spares >> $(ECO1)/ci.log 2>&1 & eco=$$!; \
 	   fi; \
 	   $(MAKE) --no-print-directory ci_checks || status=1; \
 	   if [ $$start -eq 0 ]; then wait $$eco || status=1; fi; \
@@ -567,7 +567,7 @@ ci_checks: check_routed check_routed_fails check_floorplan \
     check_clock_latency check_clock_latency_fails scan_shift scan_shift_fails reset_xcheck reset_xcheck_fails \
     reset_handshake_proof_fails reset_xcheck_netlist reset_xcheck_netlist_fails idle_power idle_power_fails \
     check_liberty check_liberty_fails check_abstract check_abstract_pairs_fails check_abstract_fails check_abstract_grid \
-    check_abstract_grid_fails early equivalence fold_gate_copies_fails
+    check_abstract_grid_fails early equivalence fold_gate_copies_fails compare_liberty_fails compare_layouts_fails
 
 # ---- Sign-off ----------------------------------------------------------------
 # The whole sign-off, then the project's own checks; every one runs, and the
@@ -825,7 +825,7 @@ compare_layouts_fails: $(BUILD)/final.odb scripts/compare_layouts.py
 # release 1.0 run on the new layout with FROZEN_LAYOUT set.
 .PHONY: spares_congestion spares_groute spares spares_final spares_views spares_table spares_early spares_equivalence \
         spares_floorplan spares_floorplan_fails spares_layout_compare spares_views_match spares_release_views \
-        spares_image ci_spares signoff_spares
+        spares_image spares_clock_latency_fails ci_spares signoff_spares
 
 SPARES      := build/$(DESIGN)_spares
 SPARES_MAKE  = $(MAKE) --no-print-directory BUILD=$(SPARES) FROZEN_LAYOUT=1 RTL_FILES="$(ECO1_RTL)" \
@@ -897,6 +897,16 @@ spares_floorplan_fails: $(SPARES)/final.odb
 spares_layout_compare: $(SPARES)/final.odb scripts/compare_layouts.py
 	python3 scripts/compare_layouts.py $(ECO1)/final.def $(SPARES)/final.def --fixed ports,clocks --list $(SPARES)/reports/changes.txt
 
+# The clock latency check counts tied spare flip-flops apart, and must fail
+# where one module's tie-low net loses its name, on that module's two flops.
+spares_clock_latency_fails: $(SPARES)/final.odb
+	@CHECK_RENAME_NET='spare_000_tie_low other_000_tie_low' BUILD=$(SPARES) $(LAYOUT) scripts/check_clock_latency.tcl \
+	   > $(SPARES)/check_latency_renamed.log 2>&1; \
+	 status=$$?; grep -E '^(FAIL|CLOCK) ' $(SPARES)/check_latency_renamed.log; \
+	 test $$status -eq 1 && test $$(grep -c '^FAIL ' $(SPARES)/check_latency_renamed.log) -eq 1 \
+	   && grep -q '^FAIL sinks/traced 2 clock pins reach no clock port through buffers and gates, 206 tied spares apart' \
+	        $(SPARES)/check_latency_renamed.log
+
 # Release 1.2 keeps release 1.0's abstract byte for byte and its pin order
 # row for row.
 spares_views_match: spares_views
@@ -916,7 +926,8 @@ runs/spare_cells.png: $(SPARES)/final.odb scripts/spares_image.py
 spares_image: runs/spare_cells.png
 
 # The stage, its early sign-off and equivalence in make ci
-ci_spares: spares spares_layout_compare spares_early spares_equivalence spares_floorplan spares_floorplan_fails
+ci_spares: spares spares_layout_compare spares_early spares_equivalence spares_floorplan spares_floorplan_fails \
+           spares_clock_latency_fails
 
 # Release 1.2's sign-off mirrors make signoff; the floorplan check runs on
 # the final layout and the abstract grid test on release 1.2's abstract.

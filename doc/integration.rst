@@ -535,3 +535,94 @@ FF      hclk  149.6 / 151.7 / 153.5        129.9 / 131.5 / 134.3
 ``make grade`` builds release 2.0's layout from the same commit, ``make
 grade_views`` its views, and ``make signoff_1g2`` its sign-off and the own
 checks on its layout.
+
+11 Release 1.2, spare cells
+===========================
+
+Release 1.2 is release 1.1's routed layout with 104 spare cell modules
+added in the base layers (specification, section 10.4), so that a fix
+found after the base layers are made can be wired by metal and via layers
+alone. Its function, RTL, pins, pin order, abstract, clock trees and
+timing are release 1.1's, and it replaces release 1.1 at 1.1 GHz. ``make
+spares_views_match`` holds the abstract equal to release 1.0's byte for
+byte and the pin order row for row, and the abstract grid test passes on
+release 1.2's abstract.
+
+What release 1.2 changes for the chip is given in the table below, against
+release 1.1.
+
+============================== ==============================================
+Item                           Release 1.2 against release 1.1
+============================== ==============================================
+Views                          views/release_1_2, with the spare table
+                               hornpipe_mus_spares.csv
+Abstract, pin order            unchanged
+Liberty models                 4 arcs moved by more than 1 ps on equal
+                               index points, at most 2.2 ps (clk minimum
+                               period at FF, 1.6 ps on ld_out_data[4] at
+                               SS, 1.1 ps on the setup of ld_in_data[246]);
+                               other tables have other index points with
+                               under 1 ps on the common ones, listed in
+                               runs/release_1_2_liberty.txt (run record
+                               "Spare cells", section 3)
+Insertion delays               within 0.1 ps of section 9's table at every
+                               corner
+Cells                          2,704 added (104 modules of 26), none moved
+                               or removed; fill makes room around them
+Routing                        208 new tie nets; 315 nets with a few
+                               segments moved; no port net and no clock net
+                               routed again
+Power, IR drop                 idle 10.0% (3.50 mW over 34.92 mW at TT),
+                               101.1 mW on the bench workload and 1.18%
+                               static drop, as release 1.1 (run S19); the
+                               spares leak about 0.4 uW at TT
+GDS                            changed where the modules stand and where
+                               nets were rerouted
+============================== ==============================================
+
+11.1 Where the spares are
+-------------------------
+
+Each module holds 4 INVx2, 2 BUFx2, 2 NAND2x1, 2 NOR2x1, one each of
+AND2x2, OR2x2, AOI21x1, OAI21x1, AO21x1, OA21x2, AOI22x1, OAI22x1, AO22x1,
+XOR2x2 and XNOR2x2, 2 SDFHx1, one ICGx4 and its own TIEHIx1 and TIELOx1,
+all RVT. Two modules stand in each of the sequencer's job control and
+register file, the load port's frame control, the factor unit with the
+step control, and the argmax tree, and one in each 21.6 um square of the
+core that holds standard cells. No standard cell is more than 23.3 um
+(Manhattan) from a module's center, and none stands in a macro's halo.
+
+views/release_1_2/hornpipe_mus_spares.csv lists every spare and tie cell
+with its module, the module's center, its place and orientation in um, the
+input pins on the tie-high and tie-low nets, its open outputs and whether
+it is free. It is written from the routed DEF by ``make spares_table``.
+The names are ``spare_NNN_FUNCTION_K`` for cells and
+``spare_NNN_tie_high`` and ``spare_NNN_tie_low`` for the tie nets, and all
+of them are dont_touch in the database.
+
+11.2 A metal-only ECO with the spares
+-------------------------------------
+
+A metal-only ECO keeps the base layers: every cell, fill cell included,
+stays where it is, and only wires and vias change. It is a script on
+release 1.2's routed database, as flow/metal_eco_trial.tcl is.
+
+1. Find the free cells of the module nearest the fix by query on the
+   ``spare_`` prefix, or in the spare table.
+2. Lift dont_touch from the spare cells taken and from their module's tie
+   nets.
+3. Take each input that the fix needs off its tie net and join it to the
+   fix's net. Join the outputs that it needs. Inputs that stay unused stay
+   on their tie nets.
+4. Route only the touched nets, with the global route incremental and the
+   detailed route on the nets whose wires were taken off.
+5. Check with ``signoff run --only frozen`` on a configuration whose
+   ``[frozen]`` table keeps base_layers, ports, pins and outline against
+   release 1.2's final DEF, then sign the ECO off with its own
+   configuration.
+
+The trial in the run record "Spare cells" (section 2) put two spare
+inverters in series on a job control net: the frozen check found no change
+of the base layers, and the netlist still proved equal to the RTL. A
+spare flip-flop, clock gate or hold buffer follows the rules of the
+specification's section 10.4.

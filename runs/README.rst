@@ -84,4 +84,12 @@ S15  97b24c9    4       release      7.5      n/a       8.3    n/a      0       
 S16  97b24c9    4       release      16.3     n/a       13.0   n/a      0         29,877       release_2_0.rst
 S17  97b24c9    4       ECO release  9.9      n/a       9.7    n/a      0         29,894       release_2_0.rst
 S18  97b24c9    4       release      7.5      n/a       8.3    n/a      0         30,207       release_2_0.rst
+P1   e7054aa+   4       global route n/a       n/a       n/a    2        n/a       30,226       spare_cells.rst
+P2   e7054aa+   4       final        11.0      0         10.6   n/a      0         30,226       spare_cells.rst
+P3   e7054aa+   4       timing       7.1       n/a       9.3    n/a      0         30,226       spare_cells.rst
+P4   e7054aa+   4       final        n/a       n/a       n/a    n/a      0         30,226       spare_cells.rst
+P5   e7054aa+   4       route failed n/a       n/a       n/a    n/a      6         30,226       spare_cells.rst
+P6   60cabbb    4       final        10.7      0         10.6   2        0         30,226       spare_cells.rst
+M1   60cabbb    4       final        10.8      0         10.6   n/a      0         30,226       spare_cells.rst
+S19  60cabbb    4       sign-off     9.3       n/a       9.7    n/a      0         30,226       spare_cells.rst
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================

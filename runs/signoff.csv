@@ -50,3 +50,20 @@ hornpipe_mus_eco1,setup_slack_ns,0.009914
 hornpipe_mus_eco1,synth_cells,82010
 hornpipe_mus_eco1,timed_endpoints,87970
 hornpipe_mus_eco1,wire_length_um,959631
+hornpipe_mus_spares,bench_idle_end_ns,4884
+hornpipe_mus_spares,bench_idle_start_ns,2834
+hornpipe_mus_spares,bench_selection_cycles,2150
+hornpipe_mus_spares,bench_turnaround_cycles,17
+hornpipe_mus_spares,cell_area_um2,16227.2
+hornpipe_mus_spares,core_area_um2,45677.2
+hornpipe_mus_spares,die_area_um2,47554.6
+hornpipe_mus_spares,excepted_endpoints,428
+hornpipe_mus_spares,exceptions,15
+hornpipe_mus_spares,hold_slack_ns,0.009744
+hornpipe_mus_spares,max_delays_ns,17.727
+hornpipe_mus_spares,period_ns,0.909
+hornpipe_mus_spares,power_mw,101.133
+hornpipe_mus_spares,setup_slack_ns,0.009336
+hornpipe_mus_spares,synth_cells,82010
+hornpipe_mus_spares,timed_endpoints,87970
+hornpipe_mus_spares,wire_length_um,961864

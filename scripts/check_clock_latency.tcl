@@ -22,6 +22,25 @@ open_routed_checkpoint $stage
 set block [ord::get_db_block]
 verdict clocks/propagated $::clock_tree_built "checkpoint $stage"
 
+# A bad input for the spare rule below: CHECK_RENAME_NET renames one net
+# (old and new name) in this session alone.
+if {[info exists ::env(CHECK_RENAME_NET)]} {
+  lassign $::env(CHECK_RENAME_NET) old_name new_name
+  [$block findNet $old_name] rename $new_name
+}
+
+# Spare flip-flops have their clock pins tied low and join no tree. A
+# register counts as spare only by its name and with its clock pin on a
+# tie-low net of the spare modules.
+proc is_tied_spare {inst} {
+  global spare_prefix
+  if {![string match ${spare_prefix}* [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  expr {$net ne "NULL" && [string match ${spare_prefix}*_tie_low [$net getName]]}
+}
+
 # ---- Clock paths -------------------------------------------------------------
 # The driver of a clock net is followed through the tree's buffers and
 # inverters and through clock gates (counted) to a port. Any other driver
@@ -66,9 +85,14 @@ proc clock_source {net} {
 set sinks {}
 set untraced {}
 set unclocked {}
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {!([$master isSequential] || [$master isBlock]) || [string match ICG* [$master getName]]} {
+    continue
+  }
+  if {[is_tied_spare $inst]} {
+    incr spares
     continue
   }
   set kind [expr {[$master isBlock] ? "sram" : "register"}]
@@ -93,7 +117,7 @@ foreach inst [$block getInsts] {
     lappend sinks [list $arrival $port $kind $levels $shown]
   }
 }
-verdict sinks/traced [expr {[llength $untraced] == 0}] "[llength $untraced] clock pins reach no clock port through buffers and gates [lrange $untraced 0 2]"
+verdict sinks/traced [expr {[llength $untraced] == 0}] "[llength $untraced] clock pins reach no clock port through buffers and gates, $spares tied spares apart [lrange $untraced 0 2]"
 verdict sinks/timed [expr {[llength $unclocked] == 0}] "[llength $unclocked] clock pins without a clock arrival [lrange $unclocked 0 2]"
 
 # ---- Latency by clock --------------------------------------------------------

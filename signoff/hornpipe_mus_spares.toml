@@ -137,7 +137,7 @@ reason = "spare modules are added in the base layers with their tie nets, and no
 # or goes. The rerouted nets are the 208 new tie nets, which the comparison
 # counts as rerouted, and the neighbours whose wires the router moved for
 # them: 523 in all in the stage's last trial (runs/spare_cells.rst), which
-# repeats exactly. The bound leaves 7% for a change of the kit or router.
+# repeats exactly. The bound is that figure with 7% in hand.
 [[goal]]
 figure = "cells_added"
 min    = 2569
