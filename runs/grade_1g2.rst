@@ -130,6 +130,20 @@ stage_data, two gate levels), and the abstract and pin order came out
 equal to release 1.0's. The flow's extraction read setup 1.4 ps worse and
 hold 0.9 ps worse than sign-off's on G5, within the hold margin's allowance.
 
+G5's final layout, the layout of release 2.0, is shown below with its
+signal and clock wiring (``make grade_images``, drawn from the grade's
+final DEF, which rebuilds byte-equal to the released one).
+
+.. image:: grade_1g2_layout.png
+
+The 569 gcell edges over the routing reserve in G5's global route, after
+its repair, are shown below in the form of the release 1.0 congestion map
+(yellow one or two tracks over, orange three, red four or more). They lie
+over the two band macros and in narrow columns of the band, as in release
+1.0.
+
+.. image:: grade_1g2_congestion.png
+
 4 Not checked
 =============
 
