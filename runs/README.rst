@@ -92,4 +92,7 @@ P5   e7054aa+   4       route failed n/a       n/a       n/a    n/a      6      
 P6   60cabbb    4       final        10.7      0         10.6   2        0         30,226       spare_cells.rst
 M1   60cabbb    4       final        10.8      0         10.6   n/a      0         30,226       spare_cells.rst
 S19  60cabbb    4       sign-off     9.3       n/a       9.7    n/a      0         30,226       spare_cells.rst
+S20  2abff54    4       release      16.3      n/a       13.0   n/a      0         29,877       release_1_2.rst
+S21  2abff54    4       ECO release  9.9       n/a       9.7    n/a      0         29,894       release_1_2.rst
+S22  2abff54    4       release      9.3       n/a       9.7    n/a      0         30,226       release_1_2.rst
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================

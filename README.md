@@ -60,10 +60,12 @@ doc/integration.rst. A row that holds a 1.1 GHz instance runs at 1.1 GHz.
 | 1.0 | 3865ba9 | first layout | S4 (runs/release_1_0.rst) | SIGNOFF PASS, every own check passed |
 | 1.1 | 698a7bb | ECO 1: a FRAME_ERRORS read clears its counts | S10, S11 (runs/release_1_1.rst) | SIGNOFF PASS, every own check passed |
 | 2.0 | 97b24c9 | 1.2 GHz grade of release 1.1's RTL | S16 to S18 (runs/release_2_0.rst) | SIGNOFF PASS, every own check passed |
-| 1.2 | see runs/release_1_2.rst | release 1.1 with spare cells | S20 to S22 (runs/release_1_2.rst) | see the record |
+| 1.2 | 2abff54 | release 1.1 with 104 spare cell modules | S20 to S22 (runs/release_1_2.rst) | SIGNOFF PASS for 1.0, 1.1 and 1.2, every own check passed |
 
-Every release still rebuilds from this checkout: release 1.0's final DEF,
-release 1.1's and release 2.0's rebuild byte-equal to the released ones.
+Every release still rebuilds from this checkout: in the release runs of
+1.2, the final DEFs of releases 1.0, 1.1, 1.2 and 2.0 rebuilt byte-equal
+to the released ones. A CI run of 2abff54 from a clean clone with an empty
+HOME passed in 25 minutes beside those runs.
 
 ## Open items and weaknesses
 
