@@ -635,10 +635,11 @@ by query on release 1.1's layout, in three passes.
 A site is legal where the module's rows are free of macros and their
 halos, since the halos have no rows. A site is moved off the hottest bins
 of release 1.1's global route: bins of 5.4 um that hold 8 or more gcell
-edges over the routing reserve. In release 1.0's global route 31 of the
-bins were that hot, along the east band between 108 and 140 um from the
-south edge and in two spots of the west band. In the first two passes the site moves to the nearest point up to 6.48 um
-away whose bin is cooler. Where no such point exists, the module is left
+edges over the routing reserve. In release 1.1's map 30 bins are that hot
+(31 in release 1.0's global route), along the east band between 108 and
+140 um from the south edge and in two spots of the west band. In the first
+two passes the site moves to the nearest point up to 6.48 um away whose
+bin is cooler. Where no such point exists, the module is left
 out and the third pass covers its cells, or the stage reports the cells
 that are then farther than 30 um, with their region.
 
@@ -649,7 +650,7 @@ No cell of release 1.1 moves or goes, fill aside. A free place also keeps
 0.1 um from every M1 and M2 wire and via of a clock net or a port net,
 because a spare cell under such a wire needs its track for the tie net,
 and the router would then move the clock or port wire (trial P3 of the run
-record).
+record "Spare cells").
 
 Every input of a module cell connects to a tie cell of its own module,
 never straight to a rail, so that a metal edit can free it by cutting one
@@ -674,8 +675,8 @@ are 26%), so the modules together leak 0.40 uW at TT and 5.5 uW at SS.
 Release 1.1's idle power was 3.50 mW against 34.92 mW of standard cells at
 TT (10.0%, run S11), so the idle ratio moves by about 0.001 points. The
 spare cells draw no switching current, and the static IR drop (1.18% and
-1.09% in run S11) does not move measurably. The idle check and the IR analysis of
-release 1.2's sign-off give the figures with the modules in.
+1.09% in run S11) does not move measurably. The idle check and the IR
+analysis of release 1.2's sign-off give the figures with the modules in.
 
 The tie nets are new and short, and every other net keeps its wires unless
 the router has to move a segment to make room. No port net and no clock
