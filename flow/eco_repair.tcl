@@ -146,11 +146,9 @@ proc eco_place_cells {names} {
 }
 
 # ---- Route of changed nets ---------------------------------------------------
-# Wires of nets whose pins changed or moved since pins_before are taken off
-# and routed again. Closes the incremental global route that the caller
-# opened.
-proc eco_route_changed_nets {pins_before drc_report} {
-  global signal_layers route_iterations
+# Wires of nets whose pins changed or moved since pins_before are taken off;
+# returns how many nets that was.
+proc eco_clear_changed_wires {pins_before} {
   set block [ord::get_db_block]
   set changed 0
   dict for {name members} [eco_net_pins] {
@@ -163,6 +161,14 @@ proc eco_route_changed_nets {pins_before drc_report} {
     }
     incr changed
   }
+  return $changed
+}
+
+# Those nets are routed again. Closes the incremental global route that the
+# caller opened.
+proc eco_route_changed_nets {pins_before drc_report} {
+  global signal_layers route_iterations
+  set changed [eco_clear_changed_wires $pins_before]
   puts "eco_repair: $changed nets to route again"
   global_route -end_incremental
 

@@ -611,17 +611,7 @@ puts [exec cat $build/reports/spares.rpt]
 # incremental global route, judged here before the detailed route.
 set_global_routing_layer_adjustment $signal_layers $groute_adjustment
 global_route -start_incremental
-set changed 0
-dict for {name members} [eco_net_pins] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $members} {
-    continue
-  }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
+set changed [eco_clear_changed_wires $pins_before]
 puts "spares: $changed nets to route"
 file delete $build/reports/spares_groute_congestion.rpt
 global_route -end_incremental -congestion_report_file $build/reports/spares_groute_congestion.rpt
