@@ -919,7 +919,7 @@ spares_release_views: spares_views
 	cp $(addprefix $(SPARES)/views/,$(RELEASE_FILES) $(DESIGN)_spares.csv) views/release_1_2/
 
 # The modules over the placement, with the hot gcell edges of the start
-runs/spare_cells.png: $(SPARES)/final.odb scripts/spares_image.py
+runs/spare_cells.png: $(SPARES)/final.odb scripts/spares_image.py scripts/congestion_image.py
 	$(PYTHON_EXE) scripts/spares_image.py $(SPARES)/final.def $(SPARES)/reports/spares_congestion.rpt spare_ $(SPARES)/spare_cells.png 480 \
 	  && magick $(SPARES)/spare_cells.png -colors 16 -strip $@
 

@@ -32,6 +32,29 @@ MACRO_SIZES = {
 }
 
 
+def save_picture(layout, layers, styles, die, png, width):
+    """Draws the layers in the given styles (frame, fill, dither pattern) on
+    a white ground, framed by the die with 2 um around it."""
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.show_layout(layout, False)
+    view.max_hier()
+    view.clear_layers()
+    for name, (frame, fill, pattern) in styles.items():
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{layers[name] + 1}/0"
+        properties.source_layer_index = layers[name]
+        properties.frame_color = frame
+        properties.fill_color = fill
+        properties.dither_pattern = pattern
+        properties.width = 1
+        view.insert_layer(view.end_layers(), properties)
+    view.zoom_box(db.DBox(*die).enlarged(2.0))
+    height = int(width * (die[3] - die[1] + 4.0) / (die[2] - die[0] + 4.0))
+    view.save_image(png, width, height)
+
+
 def main():
     def_file, report_file, png = sys.argv[1:4]
     width = int(sys.argv[4]) if len(sys.argv) > 4 else 800
@@ -71,31 +94,13 @@ def main():
         edges += 1
 
     # ---- Picture -------------------------------------------------------------
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.show_layout(layout, False)
-    view.max_hier()
-    styles = {
+    save_picture(layout, layers, {
         "die": (0x404040, 0x404040, 1),
         "macro": (0x9090c0, 0x9090c0, 0),
         "over_2": (0xe0c000, 0xe0c000, 0),
         "over_3": (0xf08000, 0xf08000, 0),
         "over_4": (0xd00000, 0xd00000, 0),
-    }
-    view.clear_layers()
-    for name, (frame, fill, pattern) in styles.items():
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{layers[name] + 1}/0"
-        properties.source_layer_index = layers[name]
-        properties.frame_color = frame
-        properties.fill_color = fill
-        properties.dither_pattern = pattern
-        properties.width = 1
-        view.insert_layer(view.end_layers(), properties)
-    view.zoom_box(db.DBox(*die).enlarged(2.0))
-    height = int(width * (die[3] - die[1] + 4.0) / (die[2] - die[0] + 4.0))
-    view.save_image(png, width, height)
+    }, die, png, width)
     print(f"{edges} edges over the reserve drawn to {png}")
 
 

@@ -9,23 +9,12 @@ congestion report in orange.
 Usage: spares_image.py DEF CONGESTION_REPORT PREFIX PNG [WIDTH]
 """
 
-import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
-DIE = re.compile(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
-UNITS = re.compile(r"^UNITS DISTANCE MICRONS (\d+)", re.M)
-PLACED = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.M)
-BOX = re.compile(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+from congestion_image import BOX, DIE, MACRO_SIZES, PLACED, UNITS, save_picture
 
-MACRO_SIZES = {
-    "fakeram_256x128": (16.72, 84.0),
-    "fakeregfile_64x64": (8.36, 28.0),
-    "fakeram7_256x32": (8.36, 42.0),
-    "fakeram7_128x64": (16.72, 21.6),
-}
 ROW = 0.27
 
 
@@ -76,31 +65,13 @@ def main():
         box("hot", *[float(value) for value in bbox.groups()])
 
     # ---- Picture -------------------------------------------------------------
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.show_layout(layout, False)
-    view.max_hier()
-    styles = {
+    save_picture(layout, layers, {
         "die": (0x404040, 0x404040, 1),
         "cell": (0xd0d0d0, 0xd0d0d0, 0),
         "macro": (0x9090c0, 0x9090c0, 0),
         "hot": (0xf08000, 0xf08000, 0),
         "spare": (0xd00000, 0xd00000, 0),
-    }
-    view.clear_layers()
-    for name, (frame, fill, pattern) in styles.items():
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{layers[name] + 1}/0"
-        properties.source_layer_index = layers[name]
-        properties.frame_color = frame
-        properties.fill_color = fill
-        properties.dither_pattern = pattern
-        properties.width = 1
-        view.insert_layer(view.end_layers(), properties)
-    view.zoom_box(db.DBox(*die).enlarged(2.0))
-    height = int(width * (die[3] - die[1] + 4.0) / (die[2] - die[0] + 4.0))
-    view.save_image(png, width, height)
+    }, die, png, width)
     print(f"{spares} spare cells and {len(entries)} edges over the reserve drawn to {png}")
 
 
