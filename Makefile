@@ -196,9 +196,23 @@ check_floorplan_fails:
 # ---- Routed layout check -----------------------------------------------------
 # Unrouted nets, open supplies, illegal macros, router violations and negative
 # slack fail, unless tb/pending lists the flow's own key; the check must
-# also fail on a layout that is placed but not routed.
+# also fail on a layout that is placed but not routed, and on one marker in
+# the router's report. The markers are read from the report of the last stage
+# that routed the layout: the ECO stage's in the flow, and a layout made
+# elsewhere names its own.
+.PHONY: check_routed_marker_fails
+
+ROUTE_REPORT ?= $(BUILD)/reports/eco_drc.rpt
+
 check_routed: $(BUILD)/final.odb
-	$(LAYOUT) scripts/check_routed.tcl | grep -E '^(PASS|FAIL|ROUTED) '; test $${PIPESTATUS[0]} -eq 0
+	CHECK_ROUTE_REPORT=$(ROUTE_REPORT) $(LAYOUT) scripts/check_routed.tcl | grep -E '^(PASS|FAIL|ROUTED) '; test $${PIPESTATUS[0]} -eq 0
+
+check_routed_marker_fails: $(BUILD)/final.odb
+	@cat $(ROUTE_REPORT) tests/cases/route_marker.rpt > $(BUILD)/route_marker.rpt
+	@CHECK_ROUTE_REPORT=$(BUILD)/route_marker.rpt $(LAYOUT) scripts/check_routed.tcl > $(BUILD)/check_marker.log 2>&1; \
+	 status=$$?; grep -E '^(FAIL|ROUTED) ' $(BUILD)/check_marker.log; \
+	 test $$status -eq 1 && test $$(grep -c '^FAIL ' $(BUILD)/check_marker.log) -eq 1 \
+	   && grep -q '^FAIL router/violations 1 router violations' $(BUILD)/check_marker.log
 
 check_routed_fails: $(BUILD)/place.odb
 	@CHECK_STAGE=place $(LAYOUT) scripts/check_routed.tcl > $(BUILD)/check_unrouted.log 2>&1; \
@@ -562,7 +576,7 @@ ci:
 
 ci_flow: model_check bench $(BUILD)/final.gds
 
-ci_checks: check_routed check_routed_fails check_floorplan \
+ci_checks: check_routed check_routed_fails check_routed_marker_fails check_floorplan \
     check_floorplan_fails vt_share vt_share_fails check_abutted_path check_abutted_path_fails \
     check_clock_latency check_clock_latency_fails scan_shift scan_shift_fails reset_xcheck reset_xcheck_fails \
     reset_handshake_proof_fails reset_xcheck_netlist reset_xcheck_netlist_fails idle_power idle_power_fails \
@@ -657,7 +671,7 @@ ECO1       := build/$(DESIGN)_eco1
 ECO1_PATCH := eco/eco1.patch
 ECO1_EDIT  := eco/eco1_netlist.tcl
 ECO1_RTL    = $$(echo $(ECO1)/source/rtl/*.v)
-ECO1_MAKE   = $(MAKE) --no-print-directory BUILD=$(ECO1) FROZEN_LAYOUT=1 RTL_FILES="$(ECO1_RTL)" \
+ECO1_MAKE   = $(MAKE) --no-print-directory BUILD=$(ECO1) FROZEN_LAYOUT=1 RTL_FILES="$(ECO1_RTL)" ROUTE_REPORT=$(ECO1)/reports/final_drc.rpt \
               SIGNOFF_SPEF=build/signoff/$(DESIGN)_eco1/parasitics/SS.spef
 
 ifeq ($(FROZEN_LAYOUT),)
@@ -828,7 +842,7 @@ compare_layouts_fails: $(BUILD)/final.odb scripts/compare_layouts.py
         spares_image spares_clock_latency_fails ci_spares signoff_spares
 
 SPARES      := build/$(DESIGN)_spares
-SPARES_MAKE  = $(MAKE) --no-print-directory BUILD=$(SPARES) FROZEN_LAYOUT=1 RTL_FILES="$(ECO1_RTL)" \
+SPARES_MAKE  = $(MAKE) --no-print-directory BUILD=$(SPARES) FROZEN_LAYOUT=1 RTL_FILES="$(ECO1_RTL)" ROUTE_REPORT=$(SPARES)/reports/final_drc.rpt \
                SIGNOFF_SPEF=build/signoff/$(DESIGN)_spares/parasitics/SS.spef
 spare_lefs   = $$(tclsh <<< 'source flow/settings.tcl; puts [join [concat $$cell_lefs $$macro_lefs]]')
 

@@ -3,15 +3,17 @@
 # ==============================================================================
 
 # Run by the layout tool on a routed checkpoint: CHECK_STAGE names it (final by
-# default). Every unrouted signal net, unconnected supply pin, illegal macro,
+# default), and CHECK_ROUTE_REPORT the router's report of the last stage that
+# routed it. Every unrouted signal net, unconnected supply pin, illegal macro,
 # unconstrained endpoint, router violation or negative slack fails, unless
 # tb/pending lists the flow's own key for it.
 
 source flow/common.tcl
 source scripts/check_common.tcl
 
-set stage   [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
-set pending [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "tb/pending"}]
+set stage      [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
+set pending    [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "tb/pending"}]
+set drc_report [expr {[info exists ::env(CHECK_ROUTE_REPORT)] ? $::env(CHECK_ROUTE_REPORT) : ""}]
 
 # Keys of the flow's own rows in the pending list
 set listed {}
@@ -70,8 +72,9 @@ foreach inst [$block getInsts] {
 verdict macros/legal [expr {[llength $bad_macros] == 0}] "[llength $bad_macros] macros unplaced or outside the die [lrange $bad_macros 0 4]"
 
 # ---- Router violations -------------------------------------------------------
-set drc_report $build/reports/route_drc.rpt
-if {[file exists $drc_report]} {
+if {$drc_report eq ""} {
+  verdict router/violations 0 "no router report named"
+} elseif {[file exists $drc_report]} {
   set file [open $drc_report]
   set markers [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
