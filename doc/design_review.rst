@@ -28,11 +28,12 @@ DR-2  Per-lane gate enables locked themselves: a core reset    serious  One head
       with the gate closed left lane state unknown, a stale             job-start initialization, the winner's vector read and      win first, then a second job) and
       pipeline completed into the next job, and a stale lane            core reset; no per-lane gate; each lane best carries an     ``core_reset``; four-state simulation after
       best was selected twice.                                          eligible bit (specification 6, 8).                          reset
-DR-3  CARRIER read only at job start meant that an instance    serious  ENABLE and CARRIER are copied on the synchronized rising   bench ``review`` (carrier 2 from reset,
-      of carrier 1 to 3 never loaded its first frame, and               edge of ENABLE and after a core reset; per-buffer weights   parameter writes during a job); sign-off
-      multi-bit registers were sampled across clocks without            and parameters are released by a READY write through the    crossing check
-      qualification.                                                    write FIFO; a job waits for a full Gram buffer and a
-                                                                        released weight buffer (specification 1.1, 7.1).
+DR-3  CARRIER read only at job start meant that an instance    serious  ENABLE is synchronized into the core, and CARRIER is       bench ``review`` (carrier 2 from reset,
+      of carrier 1 to 3 never loaded its first frame, and               copied on its synchronized rising edge and after a core    parameter writes during a job); sign-off
+      multi-bit registers were sampled across clocks without            reset with ENABLE 1; per-buffer weights and parameters     crossing check
+      qualification.                                                    are released by a READY write through the write FIFO; a
+                                                                        job waits for a full Gram buffer and a released weight
+                                                                        buffer (specification 1.1, 7.1, 7.2).
 DR-4  A four-phase handshake on every AHB write needs 13.6 ns, serious  Writes are posted with no wait state into a Gray-pointer   bench ``workload`` (all 64 weights rewritten
       so 128 weight writes a round took 1,915 core cycles,              FIFO; only reads use the handshake (interface 5.1).         for every job, selection_cycles within the
       above the 1,500-cycle limit.                                                                                                  limit); zero-wait assertion in ``review``
@@ -76,16 +77,18 @@ DR-12 A reset of one domain alone cleared one FIFO pointer     serious  Either r
 DR-13 A discarded frame left its weights READY, so every       serious  A discarded frame uses up its job: a zero-user packet with bench ``stream_errors``
       later Gram matrix ran with the previous frame's weights.          stop reason FRAME_ERROR, and its weight buffer is released
                                                                         (interface 3.2).
-DR-14 A frame overrunning 260 beats was to be discarded after  serious  A frame commits at its 260th beat; a later own beat        bench ``stream_errors``
+DR-14 A frame overrunning 260 beats was to be discarded after  serious  A frame commits at its 260th beat; a later own beat        bench ``stream_errors`` and ``carrier_change``
       its job could already have started.                               without a first flag is a stray beat, dropped and counted
-                                                                        (interface 3.2).
-DR-15 After a core reset, a beat taken before ENABLE and       serious  ld_in_ready stays low after a core reset until ENABLE and  bench ``core_reset`` (a beat offered in the
-      CARRIER were copied was forwarded, and the rest of its            CARRIER have been copied (specification 7.2).               first cycle after reset)
-      frame was lost.
-DR-16 A fabric reset kept the waiting Gram buffer and the      serious  After a fabric reset, once the running job ends, the Gram  bench ``fabric_reset``
-      READY flags, so the restart paired old matrices with new          buffers are emptied, READY is cleared and the order
-      weights.                                                          returns to buffer 0; a core reset does the same
-                                                                        (specification 7.2).
+                                                                        if ENABLE is 1 (interface 3.2).
+DR-15 After a core reset, a beat taken before ENABLE and       serious  ld_in_ready stays low after a core reset until ENABLE has  bench ``core_reset`` (a beat offered in the
+      CARRIER were copied was forwarded, and the rest of its            been copied, and CARRIER with it when ENABLE is 1          first cycle after reset)
+      frame was lost.                                                   (specification 7.2).
+DR-16 A fabric reset kept the waiting Gram buffer and the      serious  After a fabric reset READY is cleared at once, and once    bench ``fabric_reset`` and ``reset_frame``
+      READY flags, so the restart paired old matrices with new          the running job ends the Gram buffers are emptied and the
+      weights.                                                          order returns to buffer 0; an own first beat waits while
+                                                                        the flush is pending, so a frame sent after the reset
+                                                                        loads into buffer 0; a core reset empties the buffers and
+                                                                        clears READY too (specification 7.2).
 DR-17 An AHB access in the first hclk cycles after hresetn     serious  The address phase is captured by registers without reset,  bench ``fabric_reset``
       rose was lost while the slave's synchronized reset was            and hreadyout stays low until the slave's reset ends
       still active.                                                     (specification 7.2).

@@ -11,7 +11,7 @@ west edge and leaves on the east edge; the result stream on the south edge;
 an AHB-Lite slave on the north edge; and the clocks, resets and scan ports
 on the south edge. This document gives what is seen at the ports and in the
 registers, fully enough to verify the block from. The function and the
-arithmetic are given in the block specification (doc/specification.rst).
+arithmetic are given in the Hornpipe-MUS Specification.
 
 1 Ports
 =======
@@ -85,21 +85,33 @@ carries the frame's carrier on ``ld_in_carrier``.
 3.2 Own beats and forwarded beats
 ---------------------------------
 
-The instance compares each beat with its own carrier (the core's copy of
-the CARRIER register) and decides as the table below gives. An own frame is
-in progress from its first beat until its 260th beat is taken or it is cut
-short.
+The instance judges each beat against its own carrier (the core's copy of
+the CARRIER register) and against the frame that the beat continues. It
+keeps the carrier of the own frame in progress, taken from the frame's first
+beat, and for each of the four carriers whether that carrier's last first
+beat was forwarded. A beat is own when its carrier equals the core's copy of
+CARRIER. The first row of the table below that matches a beat gives its
+outcome.
 
-========================= ============================ ======================================================
-ld_in_first               Carrier                      Outcome
-========================= ============================ ======================================================
-1                         own, ENABLE = 1              starts an own frame; a frame in progress is cut short
-1                         own, ENABLE = 0              forwarded; a frame in progress is cut short
-0                         own, frame in progress       consumed as the frame's next beat
-0                         own, no frame in progress    stray beat: dropped and counted if ENABLE = 1,
-                                                       forwarded if ENABLE = 0
-any                       other                        forwarded
-========================= ============================ ======================================================
+=========== ============================================ ==========================================================
+ld_in_first Carrier                                      Outcome
+=========== ============================================ ==========================================================
+1           own, ENABLE = 1                              starts an own frame; an own frame in progress is cut short
+1           any other case                               forwarded; an own frame in progress with the same carrier
+                                                         is cut short
+0           carrier of the own frame in progress         consumed as the frame's next beat, also after ENABLE or
+                                                         CARRIER has changed
+0           carrier whose last first beat was forwarded  forwarded
+0           own                                          stray beat: dropped and counted if ENABLE = 1,
+                                                         forwarded if ENABLE = 0
+0           other                                        forwarded
+=========== ============================================ ==========================================================
+
+An own frame is in progress from its first beat until its 260th beat is
+taken, it is cut short or a reset drops it (specification 7.2). A beat is
+judged with the ENABLE and CARRIER in effect when the west port takes it,
+even if it then waits in the input register. After a core reset no own
+frame is in progress and no carrier's last first beat counts as forwarded.
 
 A frame is committed when its 260th beat is taken, and nothing that comes
 after can change it. An own frame that is cut short is discarded and
@@ -118,12 +130,19 @@ appear on the east port, and the order of forwarded beats is kept.
 ----------
 
 ``ld_in_ready`` is driven from a register, and the input register holds two
-beats, so ``ld_in_ready`` falls one beat after its cause. It falls when the east port
-stalls, when a Gram write queue cannot take the next beat's words, when an
-own frame's first beat finds no free Gram buffer (a frame that arrives
-while both Gram buffers are busy waits until one is released), during a core
-reset, and after a core reset until ENABLE and CARRIER have been copied into
-the core. A stall holds every beat behind it, forwarded ones too.
+beats, so ``ld_in_ready`` falls one beat after its cause. The causes are:
+
+* a stall at the east port;
+* a Gram write queue that cannot take the next beat's words;
+* an own frame's first beat that finds no free Gram buffer (a frame that
+  arrives while both Gram buffers are busy waits until one is released);
+* an own frame's first beat while the Gram buffers wait to be emptied after
+  a fabric reset (specification 7.2);
+* a core reset, and the cycles after it until CTRL.ENABLE has been copied
+  into the core, and CARRIER with it when ENABLE is 1.
+
+With ENABLE 0, the core's copy of CARRIER reads 0 until ENABLE rises. A
+stall holds every beat behind it, forwarded ones too.
 
 3.4 Gram buffer full
 --------------------
@@ -160,7 +179,7 @@ The header beat is given in the table below.
 Bits     Field             Meaning
 ======== ================= ====================================================
 7:0      JOB               job number since the core reset, modulo 256
-9:8      CARRIER           the core's copy of CARRIER
+9:8      CARRIER           the core's copy of CARRIER when the job started
 14:10    USERS             user count U, 0 to 16
 17:15    STOP              stop reason (below)
 18       BUFFER            Gram and weight buffer of the job
@@ -184,11 +203,11 @@ and a last beat with one word has 0 in bits 63:32.
 4.2 Backpressure
 ----------------
 
-``res_valid`` stays 1 from a packet's first beat to its last while
-``res_ready`` is low. The core keeps two result buffers. A job writes one,
-and the streamer sends them in job order. While both are waiting to be
-sent, no new job starts, the Gram buffers fill, and the load stream then
-stalls at the next own frame.
+``res_valid`` can be 0 between the beats of a packet. A beat, once
+presented, is held until it is taken (section 2). The core keeps two result
+buffers. A job writes one, and the streamer sends them in job order. While
+both are waiting to be sent, no new job starts, the Gram buffers fill, and
+the load stream then stalls at the next own frame.
 
 5 AHB-Lite slave
 ================
@@ -208,6 +227,7 @@ An ERROR response takes two cycles: ``hreadyout`` 0 with ``hresp`` 1, then
 ``hreadyout`` 1 with ``hresp`` 1. An OKAY response has ``hresp`` 0.
 
 Writes to CTRL and CARRIER act on hclk and complete with no wait state.
+Reads of CTRL, CARRIER and HOST_STATUS complete with no wait state.
 Every other write is posted with no wait state into an eight-entry write
 FIFO, which the core applies in order. A write finds the FIFO full only
 when the core falls behind, and then waits. Reads of core state and of the
@@ -264,7 +284,8 @@ Offset   Name            Access Domain   Fields
 0x014    FRAME_ERRORS    RW     core     15:0 DISCARDED, 31:16 STRAY; saturating counts;
                                          cleared by a read as section 5.4 gives, and
                                          both by any write
-0x018    JOB_COUNT       RO     core     7:0 number of the next job
+0x018    JOB_COUNT       RO     core     7:0 number of the next job to start; it steps
+                                         when a job starts
 0x800    WEIGHTS         RW     core     the weight memory, 1 KB: word ``a`` at 0x800 + 8a,
                                          bits 31:0 at +0 and 63:32 at +4
 ======== =============== ====== ======== =====================================================
@@ -272,9 +293,11 @@ Offset   Name            Access Domain   Fields
 GRAM0 and GRAM1 code a Gram buffer's state: 0 empty, 1 filling, 2 full,
 3 discarded, and section 3.4 gives when a buffer reads full. RESULT_PENDING
 has one bit for each result buffer that holds a packet not yet sent.
-NEXT_BUFFER is the buffer of the next job. Every other offset is unmapped,
-and an access to it ends with ERROR. A write to a read-only register ends
-with ERROR and changes nothing. Reserved bits read as 0.
+NEXT_BUFFER is the buffer of the next job. FIFO_EMPTY is 0 from the
+transfer after a posted write until the core has taken every posted write.
+Every other offset is unmapped, and an access to it ends with ERROR. A write
+to a read-only register ends with ERROR and changes nothing. Reserved bits
+read as 0.
 
 A READY flag is set by a write and cleared by the core when a job has copied
 that buffer's weights and parameters, or by a reset. The copy takes a few
@@ -337,9 +360,17 @@ flag is set                                     applied before the job's weight 
 A READY write for a buffer whose flag is set    No change.
 An own frame while both Gram buffers are busy   The stream stalls at its first beat until a buffer is
                                                 released, when its job ends.
+An own frame sent after a fabric reset while    Its first beat waits in the input register, and the
+the old job runs                                stream stalls behind it, until the job has ended and the
+                                                Gram buffers have been emptied. The frame then loads into
+                                                Gram buffer 0 and becomes the next job, which takes
+                                                weight buffer 0 once a READY write made after the reset
+                                                has released it (specification 7.2).
 CARRIER written while ENABLE is 1               Ignored, with an ERROR response.
-ENABLE or CARRIER changed during a frame        Only first beats look at them (section 3.2), so the frame
-                                                in progress is consumed or forwarded as it began.
+ENABLE or CARRIER changed during a frame        The frame in progress is consumed or forwarded as it
+                                                began. The rest of a frame that was being forwarded when
+                                                ENABLE rose or CARRIER changed is forwarded, and no frame
+                                                ever holds beats of another carrier (section 3.2).
 ENABLE cleared while a job runs                 The job finishes and its packet is sent. No new job starts
                                                 until ENABLE is set again.
 Result stream stalled with both result buffers  No new job starts; the Gram buffers fill and the load
