@@ -16,9 +16,9 @@ row in the baseband SoC, one for each component carrier, and the Gram stream
 passes through all four from west to east.
 
 The ports, the register map, the stream and packet formats and the outcome
-of colliding requests are given in the interface specification
-(doc/interface.rst). This document gives the function, the arithmetic, the
-micro-architecture, the clocks and resets, and the physical plan.
+of colliding requests are given in the Hornpipe-MUS Interface. This
+document gives the function, the arithmetic, the micro-architecture, the
+clocks and resets, and the physical plan.
 
 1 Operation
 ===========
@@ -258,8 +258,9 @@ once, so one beat gives at most six word writes and at most two to one
 bank, and the average is 0.75 words a beat for each bank. Each bank
 therefore has a write queue of four words that accepts two words a cycle
 and retires one. Lane reads go first at a bank. The stream stalls only when
-a queue cannot take a beat's words or when an own frame starts and no Gram
-buffer is free. A Gram buffer is full when the frame's 260th beat has been
+a queue cannot take a beat's words or when an own frame starts while no Gram
+buffer is free or the buffers wait to be emptied after a fabric reset
+(section 7.2). A Gram buffer is full when the frame's 260th beat has been
 taken and every one of its words has been written.
 
 6 Step schedule and throughput
@@ -279,13 +280,18 @@ Each lane's best gain enters the compare tree with an eligible bit, and a
 lane without an eligible candidate offers none. The step turnaround is the
 time from the last residual update of a step to the first multiply of the
 next. It must be 20 cycles or fewer, and the pipeline below gives 18 at
-8 lanes (17 at 4, where the compare tree has one level less). A multiply
-reaches its residual update 9 cycles after it starts, so step ``n`` of a
-job takes ``(64 / LANES) * max(n, 1) + 9 + T`` cycles, where ``T`` is the
-turnaround. A job of ``M + 1`` users therefore takes
-``(64 / LANES) * max(M - 1, 1) + 9 + T`` cycles more than the same job of
-``M`` users, which gives ``T`` from the ports. Cycles count
-from the edge that loads the operand registers of a step's last slot.
+8 lanes (17 at 4, where the compare tree has one level less). A slot's
+residual update comes 9 cycles after its first partial products, and the
+next step's operands are loaded one cycle before its first partial
+products, so step ``n`` of a job takes ``(64 / LANES) * max(n, 1) + 8 + T``
+cycles, where ``T`` is the turnaround. A job that stops at MAX_USERS with
+``U`` users ends ``max(0, U - 5)`` cycles later than its steps give,
+because its last factor row (``U - 1`` entries) is written one entry a
+cycle ahead of ``r(U - 1)``. A job of ``M + 1`` users therefore takes
+``(64 / LANES) * max(M - 1, 1) + 8 + T`` cycles more than the same job of
+``M`` users, and one more for ``M >= 5``, which gives ``T`` from the ports.
+Cycles in the table below count from the edge that loads the operand
+registers of a step's last slot.
 
 =================================================================== ========
 Stage                                                               Edges
@@ -366,11 +372,13 @@ at least two hclk cycles.
 A core reset alone (rst_n):
 
 * ends any job, empties both Gram buffers and both result buffers, drops a
-  frame in progress, clears the READY flags, the error counters and the job
-  number, and returns the job order to buffer 0;
+  frame in progress (its remaining beats are stray beats if ENABLE is 1),
+  clears the READY flags, the error counters and the job number, and returns
+  the job order to buffer 0;
 * holds ``ld_in_ready``, ``ld_out_valid`` and ``res_valid`` low, and keeps
-  ``ld_in_ready`` low after it until CTRL.ENABLE and CARRIER have been copied
-  into the core;
+  ``ld_in_ready`` low after it until CTRL.ENABLE has been copied into the
+  core, and CARRIER with it when ENABLE is 1. With ENABLE 0, the core's copy
+  of CARRIER reads 0 until ENABLE rises;
 * flushes the write FIFO, and ends every AHB access to core state or the
   weight memory with an ERROR response while the core's ready flag is low.
   CTRL and CARRIER keep their values.
@@ -381,9 +389,19 @@ A fabric reset alone (hresetn):
 * lets the core see ENABLE fall, so that no new job starts, and clears the
   READY flags at once, so that a READY write made after the reset is kept.
   The running job finishes and its result is streamed. The core then
-  empties both Gram buffers (a frame in progress is dropped) and returns the
-  job order to buffer 0, and the streamer still sends the older packet
-  first. The error counters and the job number are kept;
+  empties both Gram buffers (a frame in progress is dropped and not counted)
+  and returns the job order to buffer 0, at once if no job runs, and the
+  streamer still sends the older packet first. The error counters and the
+  job number are kept;
+* holds an own frame's first beat in the input register until the Gram
+  buffers have been emptied, as when no Gram buffer is free. That frame then
+  loads into Gram buffer 0 and becomes the next job, which takes weight
+  buffer 0 once software has written it and released it with a READY write.
+  A first beat that still waits when the buffers are emptied is not dropped.
+  Beats of a dropped frame that wait in the input register are dropped too,
+  and are counted as stray beats if ENABLE was 1 when they were taken. The
+  dropped frame's later beats are stray beats if ENABLE is 1 and are
+  forwarded if ENABLE is 0;
 * holds ``hreadyout`` low for an access whose address phase comes while the
   slave's own reset is still active, and performs that access once the reset
   ends.
@@ -559,12 +577,16 @@ of run R11 is 1.99% on VDD and 1.36% on VSS.
 10.4 Spare cells
 ----------------
 
-Release 1.2 is release 1.1's routed layout with spare cell modules added in
-the base layers, so that a functional fix found after the base layers are
-made can be wired by changing metal and via layers alone. A module is a
-small cluster of tied-off cells. Its inputs can be freed from their tie
-nets and its outputs joined to the logic by metal edits. Release 1.2 keeps
-release 1.1's function, pins, abstract, clock trees and timing.
+Spare cell modules are added in the base layers of the routed layout, so
+that a functional fix found after the base layers are made can be wired by
+changing metal and via layers alone. A module is a small cluster of
+tied-off cells. Its inputs can be freed from their tie nets and its outputs
+joined to the logic by metal edits. Release 1.2 added them to release 1.1's
+layout and kept its function, pins, abstract, clock trees and timing.
+Release 1.3 adds them in the same way to its own routed layout of the ECO 2
+source, with the settings below. The derivation below was made on release
+1.1's layout, and release 1.3's figures stand in its run record ("Load port
+fixes").
 
 The functions of a module are those that metal fixes most often need,
 taken from the cells that release 1.1's netlist and ECO 1's edits use most.
@@ -713,9 +735,9 @@ scan_en on their test enable. Scan shift runs at 10 ns.
 12.1 Scope
 ----------
 
-Release 2.0 is a speed grade of release 1.1. It has release 1.1's function,
-RTL, bench and throughput in cycles, and is laid out afresh with the core
-clock at 0.833 ns (1.2 GHz), on release 1.0's die (194.832 x 244.080 um),
+The speed grade has the 1.1 GHz release's function, RTL, bench and
+throughput in cycles, and is laid out afresh with the core clock at
+0.833 ns (1.2 GHz), on release 1.0's die (194.832 x 244.080 um),
 pins, pin order and abstract, so that the chip can place either grade in
 its row of four. Every other target of the specification stands: the
 uncertainty, the port budgets as shares of the period, AHB-Lite at 400 MHz
@@ -723,7 +745,9 @@ with its 1.25 ns budgets, scan shift at 100 MHz, 380 ps of insertion delay,
 25% SLVT, 15% idle power, 2.5% static drop per rail, 8 scan chains and 2,600
 cycles a selection at 4 lanes. The levers are the implementation's:
 synthesis for the period, threshold flavours, sizing, placement and the
-clock trees. The grade's settings stand in flow/grade_1g2.tcl.
+clock trees. The grade's settings stand in flow/grade_1g2.tcl. Release 2.0
+is the grade of release 1.1's source, and release 2.1 that of release
+1.3's.
 
 12.2 Core clock budgets
 -----------------------
