@@ -12,7 +12,7 @@ export BUILD RTL_FILES FLOW_GRADE
 
 .PHONY: all synth floorplan scan gplace stitch place cts groute route eco final images early equivalence fold_gate_copies_fails \
         check_floorplan check_floorplan_fails check_routed check_routed_fails vt_share vt_share_fails \
-        model_check bench ci ci_flow ci_checks ci_eco1_start ci_eco1_finish signoff check_clock_latency check_clock_latency_fails \
+        model_check bench ci ci_checks signoff check_clock_latency check_clock_latency_fails \
         check_abutted_path check_abutted_path_fails scan_shift scan_shift_fails reset_xcheck check_clock_latency_signoff \
         reset_xcheck_fails reset_handshake_proof reset_handshake_proof_fails reset_xcheck_netlist \
         reset_xcheck_netlist_fails idle_power idle_power_fails path_classes tool_versions clean FORCE
@@ -172,8 +172,11 @@ fold_gate_copies_fails: $(BUILD)/final.odb
 	 test $$status -eq 1 && grep -q '^copy clone_1_u_compute_core_u_lane_gate_u_icg: ENA reaches scan_en' $(BUILD)/fold_bad_enable.log
 
 # ---- Early sign-off ----------------------------------------------------------
+# A build of a patched copy names its own sign-off configuration.
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+
 early: $(BUILD)/place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
 
 # ---- Floorplan check ---------------------------------------------------------
 # The design is held to the floorplan and scan targets at the start (after the
@@ -538,43 +541,32 @@ check_abstract_grid_fails: $(GRID)/row.v $(RELEASED_LIB)
 # equal to the ones just built.
 RELEASE_FILES := $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN).lef $(DESIGN)_pins.csv
 
+# A later release keeps release 1.0's pin order row for row (the first line
+# of a pin order names the layout that it was read from).
+same_pins = diff <(tail -n +2 $(1)) <(tail -n +2 $(2)) > /dev/null
+
 release_views: $(addprefix $(VIEWS)/,$(RELEASE_FILES))
 	@mkdir -p views/release_1_0
 	cp $^ views/release_1_0/
 
 # ---- Continuous integration --------------------------------------------------
-# The model, the bench with its mutants, the flow through routing and its
-# checks, the hand-off views with their Liberty and abstract checks, the
-# early sign-off on the placed layout, and the equivalence of the final
-# netlist with the RTL; then ECO 1's patched bench, its netlist change, its
-# layout, early sign-off and equivalence with the patched RTL; and the speed
-# grade's flow, with its routed-layout check, early sign-off and
-# equivalence.
-# Three makes run side by side on their own build folders: the grade, the
-# ECO and release 1.0. The patched source that the grade and the ECO share
-# is written first. The ECO's stage starts from release 1.0's routed layout,
-# so its second half starts only when release 1.0's flow and the ECO's first
-# half have passed, and it takes that layout and synthesis as they are (-o),
-# so that only one make checks release 1.0's stage inputs. The logs of the
-# grade and the ECO follow at the end.
+# The current releases: release 1.3's layout, its checks and its spare cell
+# stage, and the 1.2 GHz grade, with the bench and model of their source.
+# The grade and the bench run beside release 1.3's flow; the spare stage
+# starts from that flow's routed layout and runs beside its checks. Their
+# logs follow at the end.
 ci:
-	@$(MAKE) --no-print-directory $(ECO1)/source/applied $(ECO1)/design.json
-	@mkdir -p $(G1G2)
+	@$(MAKE) --no-print-directory $(ECO2)/source/applied $(ECO2)/design.json $(G1G2)/design.json
 	@$(MAKE) --no-print-directory grade_ci > $(G1G2)/ci.log 2>&1 & grade=$$!; \
-	 $(MAKE) --no-print-directory ci_eco1_start > $(ECO1)/ci.log 2>&1 & eco=$$!; \
-	 flow=0; $(MAKE) --no-print-directory ci_flow || flow=1; \
-	 start=0; wait $$eco || start=1; \
-	 status=$$((flow | start)); \
+	 $(MAKE) --no-print-directory eco2_model_check eco2_bench > $(ECO2)/bench.log 2>&1 & bench=$$!; \
+	 flow=0; $(ECO2_MAKE) $(ECO2)/final.gds || flow=1; \
+	 status=$$flow; \
 	 if [ $$flow -eq 0 ]; then \
-	   if [ $$start -eq 0 ]; then \
-	     $(MAKE) --no-print-directory -o $(BUILD)/synth.v -o $(BUILD)/final.odb ci_eco1_finish ci_spares >> $(ECO1)/ci.log 2>&1 & eco=$$!; \
-	   fi; \
-	   $(MAKE) --no-print-directory ci_checks || status=1; \
-	   if [ $$start -eq 0 ]; then wait $$eco || status=1; fi; \
+	   $(MAKE) --no-print-directory -o $(ECO2)/final.odb -o $(ECO2)/synth.v ci_spares > $(SPARES).log 2>&1 & spares=$$!; \
+	   $(ECO2_MAKE) ci_checks || status=1; \
+	   wait $$spares || status=1; cat $(SPARES).log; \
 	 fi; \
-	 wait $$grade || status=1; cat $(ECO1)/ci.log $(G1G2)/ci.log; exit $$status
-
-ci_flow: model_check bench $(BUILD)/final.gds
+	 wait $$bench || status=1; wait $$grade || status=1; cat $(ECO2)/bench.log $(G1G2)/ci.log; exit $$status
 
 ci_checks: check_routed check_routed_fails check_routed_marker_fails check_floorplan \
     check_floorplan_fails vt_share vt_share_fails check_abutted_path check_abutted_path_fails \
@@ -658,161 +650,62 @@ compare_liberty_fails:
 	@$(call broken_case,no_values,$(drop_values),no_values.lib:[0-9]*: table rise_constraint has no values)
 	@$(call broken_case,lone_arc,$(rename_pin),^ARCS DIFFER: 1 only in)
 
-# ---- ECO 1: FRAME_ERRORS cleared on read -------------------------------------
-# Release 1.1 is release 1.0's routed layout changed by ECO. The RTL, bench
-# and model changes are a patch, applied to a copy; the patched RTL is
-# synthesized, compared with release 1.0's synthesis endpoint by endpoint,
-# and the layout takes the changed cones by the edits in eco/eco1_netlist.tcl.
-# The checks of release 1.0 run on the ECO's layout with FROZEN_LAYOUT set.
-.PHONY: eco1_source eco1_synth eco1_netlist eco1_netlist_check eco1 eco1_final eco1_views eco1_model_check eco1_bench eco1_early \
-        eco1_equivalence eco1_release_views eco1_views_match eco1_views_match_fails signoff_eco1
+# ---- Patched sources ---------------------------------------------------------
+# The current RTL, bench and model are release 1.0's with two patches applied
+# to a copy: ECO 1 (FRAME_ERRORS cleared on read) and ECO 2 (the load port
+# after a fabric reset and a CARRIER change).
+.PHONY: eco2_source eco2_model_check eco2_bench
 
-ECO1       := build/$(DESIGN)_eco1
 ECO1_PATCH := eco/eco1.patch
-ECO1_EDIT  := eco/eco1_netlist.tcl
-ECO1_RTL    = $$(echo $(ECO1)/source/rtl/*.v)
-ECO1_MAKE   = $(MAKE) --no-print-directory BUILD=$(ECO1) FROZEN_LAYOUT=1 RTL_FILES="$(ECO1_RTL)" ROUTE_REPORT=$(ECO1)/reports/final_drc.rpt \
-              SIGNOFF_SPEF=build/signoff/$(DESIGN)_eco1/parasitics/SS.spef
+ECO2       := build/$(DESIGN)_eco2
+ECO2_PATCH := eco/eco2.patch
+ECO2_RTL    = $$(echo $(ECO2)/source/rtl/*.v)
 
 ifeq ($(FROZEN_LAYOUT),)
 
-eco1_source: $(ECO1)/source/applied $(ECO1)/design.json
-$(ECO1)/source/applied: $(ECO1_PATCH) $(RTL_FILES) $(wildcard tb/*.sv model/*.py) design.json
-	rm -rf $(ECO1)/source && mkdir -p $(ECO1)/source
-	cp -r rtl tb model tests design.json $(ECO1)/source/
-	patch -d $(ECO1)/source -p1 --no-backup-if-mismatch < $(ECO1_PATCH) > $@
+eco2_source: $(ECO2)/source/applied $(ECO2)/design.json
+$(ECO2)/source/applied: $(ECO1_PATCH) $(ECO2_PATCH) $(RTL_FILES) $(wildcard tb/*.sv model/*.py) design.json
+	rm -rf $(ECO2)/source && mkdir -p $(ECO2)/source
+	cp -r rtl tb model tests design.json $(ECO2)/source/
+	patch -d $(ECO2)/source -p1 --no-backup-if-mismatch < $(ECO1_PATCH) > $@
+	patch -d $(ECO2)/source -p1 --no-backup-if-mismatch < $(ECO2_PATCH) >> $@
 
-# The patched copy's design file, with its paths from the project's root
-$(ECO1)/design.json: $(ECO1)/source/applied
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  root = sys.argv[2]; d["files"] = [root + f for f in d["files"]]; \
-	  d["bench"]["files"] = [root + f for f in d["bench"]["files"]]; d["model"] = root + d["model"]; \
-	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO1)/source/design.json $(ECO1)/source/ $@
+# A patched copy's design file, with its paths from the project's root
+patched_design = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+                   root = sys.argv[2]; d["files"] = [root + f for f in d["files"]]; \
+                   d["bench"]["files"] = [root + f for f in d["bench"]["files"]]; d["model"] = root + d["model"]; \
+                   json.dump(d, open(sys.argv[3], "w"), indent=2)' $(1)/source/design.json $(1)/source/ $(1)/design.json
 
-# The same synthesis as release 1.0's, of the patched RTL
-eco1_synth: $(ECO1)/synth.v
-$(ECO1)/synth.v: BUILD = $(ECO1)
-$(ECO1)/synth.v: $(ECO1)/source/applied tools/synthesize.tcl flow/settings.tcl constraints/func.sdc
-	RTL_FILES="$(ECO1_RTL)" $(SYNTHESIZE) > $(ECO1)/synth.log 2>&1 || { tail -n 20 $(ECO1)/synth.log; exit 1; }
+$(ECO2)/design.json: $(ECO2)/source/applied
+	$(call patched_design,$(ECO2))
 
-$(ECO1)/libraries.txt: flow/settings.tcl
-	@mkdir -p $(@D)
-	tclsh <<< 'source flow/settings.tcl; puts [join $$slow_libs \n]' > $@
+eco2_model_check: $(ECO2)/source/applied
+	cd $(ECO2)/source && python3 -m unittest discover model
 
-# Endpoints whose next value differs between the two syntheses; the solver
-# proves every other endpoint equal.
-$(ECO1)/changed.txt: $(BUILD)/synth.v $(ECO1)/synth.v $(ECO1)/libraries.txt scripts/eco_netlist.py
-	@mkdir -p $(ECO1)/compare
-	python3 scripts/eco_netlist.py compare $(BUILD)/synth.v $(ECO1)/synth.v $(ECO1)/libraries.txt \
-	  "$(SAT_SOLVER)" $(ECO1)/compare $@ > $(ECO1)/compare.log
-	@tail -n 2 $(ECO1)/compare.log
+eco2_bench: $(ECO2)/design.json
+	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants
 
-# The edits, written from the list and the release 1.0 layout's netlist; the
-# committed copy must equal them.
-eco1_netlist: $(ECO1)/eco1_netlist.tcl
-$(ECO1)/eco1_netlist.tcl: $(ECO1)/changed.txt $(BUILD)/final.odb scripts/eco_netlist.py
-	python3 scripts/eco_netlist.py change $(ECO1)/synth.v $(BUILD)/final.v $(ECO1)/libraries.txt $(ECO1)/changed.txt $@
+# ---- Release 1.3: layout -----------------------------------------------------
+# Release 1.3's layout is the ECO 2 copy laid out afresh by the flow at
+# 0.909 ns, on release 1.0's outline and pins; the spare cell stage below
+# then adds its modules. The flow's stages and the project's checks run in a
+# sub-make on the build folder.
+.PHONY: eco2_layout
 
-eco1_netlist_check: $(ECO1)/eco1_netlist.tcl
-	diff $(ECO1_EDIT) $< && echo "ECO NETLIST MATCHES"
+ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2) RTL_FILES="$(ECO2_RTL)" SIGNOFF_CONFIG=signoff/$(DESIGN)_eco2.toml
 
-# The ECO stage on release 1.0's routed layout
-eco1: $(ECO1)/final.odb
-$(ECO1)/final.odb: $(BUILD)/final.odb eco/release_1_0.sha256 $(ECO1_EDIT) flow/eco1.tcl flow/eco_repair.tcl flow/common.tcl flow/settings.tcl constraints/func.sdc
-	@mkdir -p $(ECO1)/reports
-	sha256sum -c eco/release_1_0.sha256
-	cp $(BUILD)/scan_chains.txt $(ECO1)/
-	BUILD=$(ECO1) ECO_START=$(BUILD)/final.odb ECO_EDIT=$(ECO1_EDIT) $(LAYOUT) -log $(ECO1)/eco1.log flow/eco1.tcl > /dev/null \
-	  || { tail -n 20 $(ECO1)/eco1.log; exit 1; }
-	@cat $(ECO1)/reports/final.rpt
+ifneq ($(BUILD),$(ECO2))
+eco2_layout: $(ECO2)/source/applied
+	@$(ECO2_MAKE) $(ECO2)/final.gds
 
-eco1_final: $(ECO1)/final.odb
-	@$(ECO1_MAKE) $(ECO1)/final.gds
+$(ECO2)/synth.v $(ECO2)/final.odb: $(ECO2)/source/applied FORCE
+	@$(ECO2_MAKE) $@
+endif
 
-eco1_views: eco1_final
-	@$(ECO1_MAKE) views
+# ---- Layout comparison -------------------------------------------------------
+.PHONY: compare_layouts_fails
 
-eco1_model_check: $(ECO1)/source/applied
-	cd $(ECO1)/source && python3 -m unittest discover model
-
-eco1_bench: $(ECO1)/design.json
-	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants
-
-eco1_early: $(ECO1)/final.odb $(ECO1)/design.json $(ECO1)/synth.v
-	signoff run signoff/$(DESIGN)_eco1.toml --early $(ECO1)/final.def
-
-eco1_equivalence: $(ECO1)/final.odb
-	@$(ECO1_MAKE) equivalence
-
-# Release 1.1 keeps release 1.0's abstract byte for byte and its pin order
-# row for row (the first line of a pin order names the layout that it was
-# read from). The check must also fail on a pin order with one offset moved.
-same_pins = diff <(tail -n +2 $(1)) <(tail -n +2 $(2)) > /dev/null
-
-eco1_views_match: eco1_views
-	@cmp views/release_1_0/$(DESIGN).lef $(ECO1)/views/$(DESIGN).lef && echo "PASS abstract equal to release 1.0's"
-	@$(call same_pins,views/release_1_0/$(DESIGN)_pins.csv,$(ECO1)/views/$(DESIGN)_pins.csv) \
-	  && echo "PASS pin order equal to release 1.0's"
-
-eco1_views_match_fails:
-	@mkdir -p $(ECO1)
-	@sed 's/^ld_out_data\[100\],\(.*\),\([0-9.]*\)$$/ld_out_data[100],\1,1\2/' views/release_1_0/$(DESIGN)_pins.csv > $(ECO1)/moved_pins.csv
-	@! $(call same_pins,views/release_1_0/$(DESIGN)_pins.csv,$(ECO1)/moved_pins.csv) && echo "pin order check fails on a moved pin"
-
-# Release 1.1's views, from the ECO's layout
-eco1_release_views: eco1_views
-	@mkdir -p views/release_1_1
-	cp $(addprefix $(ECO1)/views/,$(RELEASE_FILES)) views/release_1_1/
-
-# The ECO's halves of make ci
-ci_eco1_start: eco1_model_check eco1_bench $(ECO1)/synth.v $(ECO1)/libraries.txt
-
-ci_eco1_finish: eco1_netlist_check eco1 eco1_early eco1_equivalence eco1_views_match_fails
-
-# The ECO's sign-off mirrors make signoff.
-ECO1_OWN_CHECKS = check_routed vt_share check_clock_latency check_clock_latency_signoff check_abutted_path scan_shift \
-                  reset_xcheck reset_xcheck_netlist idle_power check_liberty check_abstract
-
-signoff_eco1: final views eco1_views $(ECO1)/design.json $(ECO1)/synth.v
-	status=0; signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	 $(MAKE) --no-print-directory eco1_netlist_check || status=1; \
-	 $(MAKE) --no-print-directory eco1_views_match || status=1; \
-	 for check in $(ECO1_OWN_CHECKS); do $(ECO1_MAKE) $$check || status=1; done; \
-	 exit $$status
-
-# ---- Release 1.1 against release 1.0 -----------------------------------------
-# The final layouts of the two releases compared cell by cell and net by net,
-# and the worst paths through the ports whose model arcs the ECO moved, timed
-# in each layout's view session at SS and FF.
-.PHONY: compare_layouts_fails release_1_1_layout_compare release_1_1_port_paths
-
-LAYOUT_COMPARE    := build/layout_compare
-RELEASE_1_1_PORTS := ld_in_data[86] \
-                     ld_in_data[125] ld_in_data[126] ld_in_data[132] ld_in_data[134] ld_in_data[137] \
-                     ld_in_data[141] ld_in_data[146] ld_in_data[148] ld_in_data[171] ld_in_data[173] \
-                     ld_in_data[178] ld_in_data[183] ld_in_data[184] ld_in_data[190] ld_in_data[192] \
-                     ld_in_data[199] ld_in_data[203] ld_in_data[215] ld_in_data[218] ld_in_data[219] \
-                     ld_in_data[225] ld_in_data[230] ld_in_data[242] ld_in_data[251] ld_in_data[255] \
-                     ld_in_data[135] ld_in_data[175] ld_in_data[208] ld_in_data[243] \
-                     ld_out_valid ld_in_ready ld_out_first hrdata[0] hreadyout hresp \
-                     ld_out_data[1] ld_out_data[3] ld_out_data[217] clk
-
-release_1_1_layout_compare: $(BUILD)/final.odb $(ECO1)/final.odb scripts/compare_layouts.py
-	@mkdir -p $(LAYOUT_COMPARE)
-	python3 scripts/compare_layouts.py $(BUILD)/final.def $(ECO1)/final.def --list $(LAYOUT_COMPARE)/release_1_1.list
-	@grep -E ' \[(port|clock|port,clock)\]$$' $(LAYOUT_COMPARE)/release_1_1.list
-
-port_paths = PATHS_CORNER=$(2) PATHS_PORTS='$(RELEASE_1_1_PORTS)' PATHS_REPORT=$(LAYOUT_COMPARE)/port_paths_$(1)_$(2).rpt $(3) \
-             $(LAYOUT) scripts/port_paths.tcl > $(LAYOUT_COMPARE)/port_paths_$(1)_$(2).log 2>&1 \
-             && grep -q "^PORT PATHS $(2) PASS" $(LAYOUT_COMPARE)/port_paths_$(1)_$(2).log
-
-release_1_1_port_paths: $(BUILD)/final.odb $(ECO1)/final.odb scripts/port_paths.tcl flow/settings.tcl constraints/func.sdc
-	@mkdir -p $(LAYOUT_COMPARE)
-	@status=0; for corner in SS FF; do \
-	   $(call port_paths,1_0,$$corner) || status=1; \
-	   $(call port_paths,1_1,$$corner,BUILD=$(ECO1) PATHS_BEFORE=$(LAYOUT_COMPARE)/port_paths_1_0_$$corner.rpt) || status=1; \
-	   grep -h -E '^(FAIL|MOVED|PORT PATHS) ' $(LAYOUT_COMPARE)/port_paths_1_0_$$corner.log $(LAYOUT_COMPARE)/port_paths_1_1_$$corner.log; \
-	 done; exit $$status
+LAYOUT_COMPARE := build/layout_compare
 
 # A copy of release 1.0's final DEF with one wire segment moved in a port net
 # (ld_in_valid) and in a clock net (htree_bar_clock). The comparison must name
@@ -832,29 +725,27 @@ compare_layouts_fails: $(BUILD)/final.odb scripts/compare_layouts.py
 	   && test "$$(grep '^changed fixed net ' $(LAYOUT_COMPARE)/moved_wires.log | cut -d ' ' -f 4 | sort | xargs)" = "htree_bar_clock ld_in_valid" \
 	   && echo "layout comparison fails on a moved port wire and a moved clock wire"
 
-# ---- Release 1.2: spare cells ------------------------------------------------
-# Release 1.2 is release 1.1's routed layout with spare cell modules added by
+# ---- Release 1.3: spare cells ------------------------------------------------
+# Release 1.3 is the routed layout above with spare cell modules added by
 # flow/spares.tcl, its sites kept off the hot bins of a global route of that
-# layout. The RTL, synthesis and bench are release 1.1's, and the checks of
-# release 1.0 run on the new layout with FROZEN_LAYOUT set.
+# layout. The RTL, synthesis and bench are the ECO 2 copy's, and the flow's
+# checks run on the new layout with FROZEN_LAYOUT set.
 .PHONY: spares_congestion spares_groute spares spares_final spares_views spares_table spares_early spares_equivalence \
         spares_floorplan spares_floorplan_fails spares_layout_compare spares_views_match spares_release_views \
-        spares_image spares_clock_latency_fails ci_spares signoff_spares
+        spares_clock_latency_fails spares_routed ci_spares signoff_spares
 
-SPARES      := build/$(DESIGN)_spares
-SPARES_MAKE  = $(MAKE) --no-print-directory BUILD=$(SPARES) FROZEN_LAYOUT=1 RTL_FILES="$(ECO1_RTL)" ROUTE_REPORT=$(SPARES)/reports/final_drc.rpt \
-               SIGNOFF_SPEF=build/signoff/$(DESIGN)_spares/parasitics/SS.spef
+SPARES      := build/$(DESIGN)_eco2_spares
+SPARES_MAKE  = $(MAKE) --no-print-directory BUILD=$(SPARES) FROZEN_LAYOUT=1 RTL_FILES="$(ECO2_RTL)" ROUTE_REPORT=$(SPARES)/reports/final_drc.rpt \
+               SIGNOFF_SPEF=build/signoff/$(DESIGN)_eco2/parasitics/SS.spef
 spare_lefs   = $$(tclsh <<< 'source flow/settings.tcl; puts [join [concat $$cell_lefs $$macro_lefs]]')
 
-# The start is release 1.1's layout as released.
 spares_congestion: $(SPARES)/reports/spares_congestion.rpt
-$(SPARES)/reports/spares_congestion.rpt: $(ECO1)/final.odb eco/release_1_1.sha256 flow/spares_congestion.tcl flow/common.tcl flow/settings.tcl
+$(SPARES)/reports/spares_congestion.rpt: $(ECO2)/final.odb flow/spares_congestion.tcl flow/common.tcl flow/settings.tcl
 	@mkdir -p $(@D)
-	sha256sum -c eco/release_1_1.sha256
-	BUILD=$(SPARES) SPARES_START=$(ECO1)/final.odb $(LAYOUT) -log $(SPARES)/spares_congestion.log flow/spares_congestion.tcl > /dev/null \
+	BUILD=$(SPARES) SPARES_START=$(ECO2)/final.odb $(LAYOUT) -log $(SPARES)/spares_congestion.log flow/spares_congestion.tcl > /dev/null \
 	  || { tail -n 20 $(SPARES)/spares_congestion.log; exit 1; }
 
-spare_stage = BUILD=$(SPARES) SPARES_START=$(ECO1)/final.odb SPARES_CONGESTION=$(SPARES)/reports/spares_congestion.rpt $(1) \
+spare_stage = BUILD=$(SPARES) SPARES_START=$(ECO2)/final.odb SPARES_CONGESTION=$(SPARES)/reports/spares_congestion.rpt $(1) \
               $(LAYOUT) -log $(SPARES)/$(2).log flow/spares.tcl > /dev/null || { tail -n 20 $(SPARES)/$(2).log; exit 1; }
 spare_inputs = $(SPARES)/reports/spares_congestion.rpt flow/spares.tcl flow/eco_repair.tcl flow/common.tcl flow/settings.tcl constraints/func.sdc
 
@@ -866,7 +757,7 @@ $(SPARES)/spares_groute.odb: $(spare_inputs)
 
 spares: $(SPARES)/final.odb
 $(SPARES)/final.odb: $(spare_inputs)
-	cp $(ECO1)/scan_chains.txt $(SPARES)/
+	cp $(ECO2)/scan_chains.txt $(SPARES)/
 	$(call spare_stage,,spares)
 	@cat $(SPARES)/reports/spares.rpt $(SPARES)/reports/final.rpt
 
@@ -884,12 +775,12 @@ $(SPARES)/views/$(DESIGN)_spares.csv: $(SPARES)/final.odb scripts/spare_table.py
 spares_views: spares_final spares_table
 	@$(SPARES_MAKE) views
 
-spares_early: $(SPARES)/final.odb $(ECO1)/design.json $(ECO1)/synth.v
-	signoff run signoff/$(DESIGN)_spares.toml --early $(SPARES)/final.def
+spares_early: $(SPARES)/final.odb $(ECO2)/design.json $(ECO2)/synth.v
+	signoff run signoff/$(DESIGN)_eco2.toml --early $(SPARES)/final.def
 
-# The synthesis is release 1.1's, so its hints serve the equivalence.
-spares_equivalence: $(SPARES)/final.odb $(ECO1)/synth.v
-	rm -rf $(SPARES)/synth_hints && cp -r $(ECO1)/synth_hints $(SPARES)/synth_hints
+# The synthesis is the layout's own, so its hints serve the equivalence.
+spares_equivalence: $(SPARES)/final.odb $(ECO2)/synth.v
+	rm -rf $(SPARES)/synth_hints && cp -r $(ECO2)/synth_hints $(SPARES)/synth_hints
 	@$(SPARES_MAKE) equivalence
 
 # The floorplan and scan targets on the final layout. The check must also
@@ -903,13 +794,14 @@ spares_floorplan_fails: $(SPARES)/final.odb
 	@CHECK_DEF=$(SPARES)/renamed_tie.def CHECK_STAGE=final $(LAYOUT) scripts/check_floorplan.tcl > $(SPARES)/check_renamed_tie.log 2>&1; \
 	 status=$$?; grep -E '^(FAIL|FLOORPLAN) ' $(SPARES)/check_renamed_tie.log; \
 	 test $$status -eq 1 && test $$(grep -c '^FAIL ' $(SPARES)/check_renamed_tie.log) -eq 2 \
-	   && grep -q '^FAIL scan/coverage .* of 20202 scan flops on a chain, 206 tied spare flops apart' $(SPARES)/check_renamed_tie.log \
+	   && grep -q '^FAIL scan/coverage .* of 20210 scan flops on a chain, 206 tied spare flops apart' $(SPARES)/check_renamed_tie.log \
 	   && grep -q '^FAIL scan/enable .* 3 scan flops and clock gates not on scan_en, 309 tied spares apart' $(SPARES)/check_renamed_tie.log
 
-# The stage adds cells and tie nets only: no cell of release 1.1 moves, and
-# no port net or clock net of release 1.1 is routed again.
+# The stage adds cells and tie nets only: no cell of the layout moves, and
+# no clock net is routed again. Port nets may be, since the release's views
+# are written from the layout with its spares.
 spares_layout_compare: $(SPARES)/final.odb scripts/compare_layouts.py
-	python3 scripts/compare_layouts.py $(ECO1)/final.def $(SPARES)/final.def --fixed ports,clocks --list $(SPARES)/reports/changes.txt
+	python3 scripts/compare_layouts.py $(ECO2)/final.def $(SPARES)/final.def --fixed clocks --list $(SPARES)/reports/changes.txt
 
 # The clock latency check counts tied spare flip-flops apart, and must fail
 # where one module's tie-low net loses its name, on that module's two flops.
@@ -921,7 +813,7 @@ spares_clock_latency_fails: $(SPARES)/final.odb
 	   && grep -q '^FAIL sinks/traced 2 clock pins reach no clock port through buffers and gates, 206 tied spares apart' \
 	        $(SPARES)/check_latency_renamed.log
 
-# Release 1.2 keeps release 1.0's abstract byte for byte and its pin order
+# Release 1.3 keeps release 1.0's abstract byte for byte and its pin order
 # row for row.
 spares_views_match: spares_views
 	@cmp views/release_1_0/$(DESIGN).lef $(SPARES)/views/$(DESIGN).lef && echo "PASS abstract equal to release 1.0's"
@@ -929,26 +821,22 @@ spares_views_match: spares_views
 	  && echo "PASS pin order equal to release 1.0's"
 
 spares_release_views: spares_views
-	@mkdir -p views/release_1_2
-	cp $(addprefix $(SPARES)/views/,$(RELEASE_FILES) $(DESIGN)_spares.csv) views/release_1_2/
-
-# The modules over the placement, with the hot gcell edges of the start
-runs/spare_cells.png: $(SPARES)/final.odb scripts/spares_image.py scripts/congestion_image.py
-	$(PYTHON_EXE) scripts/spares_image.py $(SPARES)/final.def $(SPARES)/reports/spares_congestion.rpt spare_ $(SPARES)/spare_cells.png 480 \
-	  && magick $(SPARES)/spare_cells.png -colors 16 -strip $@
-
-spares_image: runs/spare_cells.png
+	@mkdir -p views/release_1_3
+	cp $(addprefix $(SPARES)/views/,$(RELEASE_FILES) $(DESIGN)_spares.csv) views/release_1_3/
 
 # The stage, its early sign-off and equivalence in make ci
-ci_spares: spares spares_layout_compare spares_early spares_equivalence spares_floorplan spares_floorplan_fails \
+ci_spares: spares spares_layout_compare spares_early spares_equivalence spares_routed spares_floorplan spares_floorplan_fails \
            spares_clock_latency_fails
 
-# Release 1.2's sign-off mirrors make signoff; the floorplan check runs on
-# the final layout and the abstract grid test on release 1.2's abstract.
+spares_routed: spares
+	@$(SPARES_MAKE) check_routed
+
+# Release 1.3's sign-off mirrors make signoff; the floorplan check runs on
+# the final layout and the abstract grid test on release 1.3's abstract.
 SPARES_OWN_CHECKS = $(filter-out check_floorplan check_abstract_grid,$(OWN_CHECKS))
 
-signoff_spares: final views eco1_views spares_views $(ECO1)/design.json $(ECO1)/synth.v
-	status=0; signoff run signoff/$(DESIGN)_spares.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+signoff_spares: spares_views $(ECO2)/design.json $(ECO2)/synth.v
+	status=0; signoff run signoff/$(DESIGN)_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	 $(MAKE) --no-print-directory spares_views_match || status=1; \
 	 $(MAKE) --no-print-directory spares_floorplan || status=1; \
 	 $(MAKE) --no-print-directory spares_layout_compare || status=1; \
@@ -957,67 +845,37 @@ signoff_spares: final views eco1_views spares_views $(ECO1)/design.json $(ECO1)/
 	   $(SPARES_MAKE) RELEASED_LEF=$(SPARES)/views/$(DESIGN).lef RELEASED_LIB=$(SPARES)/views/$(DESIGN)_TT.lib check_abstract_grid || status=1; \
 	 exit $$status
 
-# ---- Metal-only trial on release 1.2 -----------------------------------------
-# One function-neutral edit by metal alone in a scratch build, which is not
-# released: a net of the job control goes through two spare inverters. The
-# frozen check with the base layers kept must pass on it, and the netlist
-# must still prove equal to the RTL.
-.PHONY: metal_eco_trial
-
-TRIAL := build/metal_eco_trial
-
-metal_eco_trial: $(SPARES)/final.odb $(ECO1)/design.json $(ECO1)/synth.v flow/metal_eco_trial.tcl
-	@mkdir -p $(TRIAL)/reports
-	BUILD=$(TRIAL) TRIAL_START=$(SPARES)/final.odb $(LAYOUT) -log $(TRIAL)/trial.log flow/metal_eco_trial.tcl > /dev/null \
-	  || { tail -n 20 $(TRIAL)/trial.log; exit 1; }
-	@cat $(TRIAL)/reports/final.rpt
-	python3 scripts/compare_layouts.py $(SPARES)/final.def $(TRIAL)/final.def --list $(TRIAL)/changes.txt
-	@{ echo 'include = "signoff/$(DESIGN).limits.toml"'; \
-	   echo 'design  = "$(ECO1)/design.json"'; \
-	   echo '[files]'; \
-	   echo 'synth = "$(ECO1)/synth.v"'; \
-	   echo 'def   = "$(TRIAL)/final.def"'; \
-	   for macro in fakeram_256x128 fakeregfile_64x64 fakeram7_256x32 fakeram7_128x64; do \
-	     echo '[[macro]]'; echo "name  = \"$$macro\""; echo "model = [\"macros/$$macro.v\"]"; \
-	   done; \
-	   echo '[frozen]'; \
-	   echo 'start  = "$(SPARES)/final.def"'; \
-	   echo 'keep   = ["base_layers", "ports", "pins", "outline"]'; \
-	   echo 'reason = "a metal-only edit through spare inverters of release 1.2"'; } > $(TRIAL)/metal_eco_trial.toml
-	time signoff run $(TRIAL)/metal_eco_trial.toml --only frozen -v
-	rm -rf $(TRIAL)/synth_hints && cp -r $(ECO1)/synth_hints $(TRIAL)/synth_hints
-	BUILD=$(TRIAL) RTL_FILES="$(ECO1_RTL)" $(EQUIVALENCE) $(TRIAL)/final.v
-
 # ---- Speed grade 1.2 GHz -----------------------------------------------------
-# Release 2.0 lays out release 1.1's RTL (the ECO's patched copy) afresh at
-# 0.833 ns, on release 1.0's outline and pins, with the settings of
-# flow/grade_1g2.tcl. The flow's stages and the project's checks run in a
-# sub-make on the grade's build folder.
-.PHONY: grade_ci grade_synth grade grade_views grade_early grade_equivalence grade_release_views grade_images \
+# Release 2.1 lays out the ECO 2 copy afresh at 0.833 ns, on release 1.0's
+# outline and pins, with the settings of flow/grade_1g2.tcl. The flow's
+# stages and the project's checks run in a sub-make on the grade's build
+# folder.
+.PHONY: grade_ci grade_synth grade grade_views grade_early grade_equivalence grade_release_views \
         grade_views_match signoff_1g2
 
-G1G2      := build/$(DESIGN)_1g2
-G1G2_MAKE  = $(MAKE) --no-print-directory BUILD=$(G1G2) FLOW_GRADE=1g2 RTL_FILES="$(ECO1_RTL)" \
-             BENCH_PERIOD=+period_ns=0.833 SIGNOFF_SPEF=build/signoff/$(DESIGN)_1g2/parasitics/SS.spef
+G1G2      := build/$(DESIGN)_1g2_eco2
+G1G2_MAKE  = $(MAKE) --no-print-directory BUILD=$(G1G2) FLOW_GRADE=1g2 RTL_FILES="$(ECO2_RTL)" \
+             SIGNOFF_CONFIG=signoff/$(DESIGN)_1g2_eco2.toml BENCH_PERIOD=+period_ns=0.833 \
+             SIGNOFF_SPEF=build/signoff/$(DESIGN)_1g2_eco2/parasitics/SS.spef
 
 # The patched copy's design file with the grade's core period
-$(G1G2)/design.json: $(ECO1)/design.json
+$(G1G2)/design.json: $(ECO2)/design.json
 	@mkdir -p $(@D)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  [c.update(period_ns=0.833, target_ns=0.833) for c in d["clocks"] if c["port"] == "clk"]; \
 	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
 
-grade_synth: $(ECO1)/source/applied
+grade_synth: $(ECO2)/source/applied
 	@$(G1G2_MAKE) synth
 
-grade: $(ECO1)/source/applied
+grade: $(ECO2)/source/applied
 	@$(G1G2_MAKE) $(G1G2)/final.gds
 
 grade_views: grade
 	@$(G1G2_MAKE) views
 
 grade_early: grade $(G1G2)/design.json
-	signoff run signoff/$(DESIGN)_1g2.toml --early $(G1G2)/place.def
+	signoff run signoff/$(DESIGN)_1g2_eco2.toml --early $(G1G2)/place.def
 
 grade_equivalence: grade
 	@$(G1G2_MAKE) equivalence
@@ -1025,30 +883,23 @@ grade_equivalence: grade
 # The grade keeps release 1.0's abstract byte for byte and its pin order row
 # for row.
 grade_ci: grade_early grade_equivalence
-	@$(G1G2_MAKE) check_routed
+	@$(G1G2_MAKE) check_routed check_routed_marker_fails
 
 grade_views_match: grade_views
 	@cmp views/release_1_0/$(DESIGN).lef $(G1G2)/views/$(DESIGN).lef && echo "PASS abstract equal to release 1.0's"
 	@$(call same_pins,views/release_1_0/$(DESIGN)_pins.csv,$(G1G2)/views/$(DESIGN)_pins.csv) \
 	  && echo "PASS pin order equal to release 1.0's"
 
-# The grade's layout and the global route's edges over the reserve, for its
-# run record
-grade_images: grade
-	$(call picture,$(G1G2)/final.def,runs/grade_1g2_layout.png,1)
-	$(PYTHON_EXE) scripts/congestion_image.py $(G1G2)/groute.def $(G1G2)/reports/groute_congestion.rpt $(G1G2)/congestion.png 480 \
-	  && magick $(G1G2)/congestion.png -colors 16 -strip runs/grade_1g2_congestion.png
-
 grade_release_views: grade_views
-	@mkdir -p views/release_2_0
-	cp $(addprefix $(G1G2)/views/,$(RELEASE_FILES)) views/release_2_0/
+	@mkdir -p views/release_2_1
+	cp $(addprefix $(G1G2)/views/,$(RELEASE_FILES)) views/release_2_1/
 
 # The grade's sign-off mirrors make signoff; the abstract grid test runs on
 # the grade's abstract.
 G1G2_OWN_CHECKS = $(filter-out check_abstract_grid,$(OWN_CHECKS))
 
 signoff_1g2: grade grade_views $(G1G2)/design.json
-	status=0; signoff run signoff/$(DESIGN)_1g2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	status=0; signoff run signoff/$(DESIGN)_1g2_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	 $(MAKE) --no-print-directory grade_views_match || status=1; \
 	 for check in $(G1G2_OWN_CHECKS); do $(G1G2_MAKE) $$check || status=1; done; \
 	 GRID_LEF=$(G1G2)/views/$(DESIGN).lef GRID_LIBERTY=$(G1G2)/views/$(DESIGN)_TT.lib \

@@ -325,10 +325,9 @@ M6.
 ------------------
 
 The three Liberty models, the abstract and the pin order are committed in
-views/, in a folder for each release (views/release_1_0,
-views/release_1_1 and views/release_2_0), copied there by ``make
-release_views``, ``make eco1_release_views`` and ``make
-grade_release_views`` from the views of each release's final layout. Sign-off compares each committed view with the
+views/, in a folder for each release, copied there from the views of each
+release's final layout (``make spares_release_views`` for release 1.3 and
+``make grade_release_views`` for release 2.1 at this commit). Sign-off compares each committed view with the
 one just built, and fails on any difference beyond 1% or 0.5 ps in a
 Liberty figure, so the committed views cannot drift from the layout.
 
@@ -470,7 +469,9 @@ FF      hclk  144.6 / 146.6 / 149.1        125.5 / 127.2 / 130.0
 
 Release 1.0 still rebuilds with ``make final views`` from the same commit,
 to a DEF that is byte-equal to the released one (eco/release_1_0.sha256).
-``make eco1_views`` then builds release 1.1's layout and views from it.
+Release 1.1's layout and views are built by ``make eco1_views`` at commit
+2abff54, whose Makefile still holds ECO 1's stage (flow/eco1.tcl and
+eco/eco1_netlist.tcl).
 
 10 Release 2.0, the 1.2 GHz grade
 =================================
@@ -532,9 +533,9 @@ FF      clk   195.2 / 206.7 / 229.2        166.4 / 177.6 / 199.1
 FF      hclk  149.6 / 151.7 / 153.5        129.9 / 131.5 / 134.3
 ======= ===== ============================ ============================
 
-``make grade`` builds release 2.0's layout from the same commit, ``make
-grade_views`` its views, and ``make signoff_1g2`` its sign-off and the own
-checks on its layout.
+Release 2.0's layout, views and sign-off are built by ``make grade``,
+``make grade_views`` and ``make signoff_1g2`` at commit 2abff54. At later
+commits these targets build release 2.1 (section 12).
 
 11 Release 1.2, spare cells
 ===========================
@@ -543,10 +544,10 @@ Release 1.2 is release 1.1's routed layout with 104 spare cell modules
 added in the base layers (specification, section 10.4), so that a fix
 found after the base layers are made can be wired by metal and via layers
 alone. Its function, RTL, pins, pin order, abstract, clock trees and
-timing are release 1.1's, and it replaces release 1.1 at 1.1 GHz. ``make
-spares_views_match`` holds the abstract equal to release 1.0's byte for
-byte and the pin order row for row, and the abstract grid test passes on
-release 1.2's abstract.
+timing are release 1.1's. The abstract is release 1.0's byte for byte and
+the pin order row for row, and the abstract grid test passes on release
+1.2's abstract. Release 1.2 is built at commit 2abff54, and at later
+commits the spare targets build release 1.3 (section 12).
 
 What release 1.2 changes for the chip is given in the table below, against
 release 1.1.
@@ -595,7 +596,8 @@ core that holds standard cells. No standard cell is more than 23.3 um
 views/release_1_2/hornpipe_mus_spares.csv lists every spare and tie cell
 with its module, the module's center, its place and orientation in um, the
 input pins on the tie-high and tie-low nets, its open outputs and whether
-it is free. It is written from the routed DEF by ``make spares_table``.
+it is free. It is written from the routed DEF by ``make spares_table``,
+and release 1.3 has its own (views/release_1_3).
 The names are ``spare_NNN_FUNCTION_K`` for cells and
 ``spare_NNN_tie_high`` and ``spare_NNN_tie_low`` for the tie nets, and all
 of them are dont_touch in the database.
@@ -604,8 +606,9 @@ of them are dont_touch in the database.
 -------------------------------------
 
 A metal-only ECO keeps the base layers: every cell, fill cell included,
-stays where it is, and only wires and vias change. It is a script on
-release 1.2's routed database, as flow/metal_eco_trial.tcl is.
+stays where it is, and only wires and vias change. It is a script on the
+release's routed database, as flow/metal_eco_trial.tcl is on release 1.2's
+(it runs by ``make metal_eco_trial`` at commit 2abff54).
 
 1. Find the free cells of the module nearest the fix by query on the
    ``spare_`` prefix, or in the spare table.
@@ -618,7 +621,7 @@ release 1.2's routed database, as flow/metal_eco_trial.tcl is.
    detailed route on the nets whose wires were taken off.
 5. Check with ``signoff run --only frozen`` on a configuration whose
    ``[frozen]`` table keeps base_layers, ports, pins and outline against
-   release 1.2's final DEF, then sign the ECO off with its own
+   the release's final DEF, then sign the ECO off with its own
    configuration.
 
 The trial in the run record "Spare cells" (section 2) put two spare

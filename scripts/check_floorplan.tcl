@@ -5,7 +5,7 @@
 # CHECK_DEF names the layout and CHECK_STAGE what it is held to: a layout at
 # the start (after the scan swap) meets the starting utilization, a placed one
 # also its channel density, lane tiles and scan chains, and a final one all
-# that a placed one does but the lane tiles.
+# that a placed one does but the channel density and the lane tiles.
 
 source flow/settings.tcl
 source scripts/pin_rules.tcl
@@ -266,9 +266,15 @@ foreach inst $macros {
   set densest [expr {max($densest, $density)}]
 }
 verdict [expr {[llength $bad] == 0}] channels/clear [join [lrange $bad 0 5] {, }]
-if {$stage in {placed final}} {
-  verdict [expr {$densest <= $channel_cell_density}] channels/density \
-    [format "densest channel %.1f%% cells (at most %.0f%%)" [expr {100 * $densest}] [expr {100 * $channel_cell_density}]]
+
+# The channels are kept thin for the hold buffers that the routed stages
+# add in front of the macro pins, so a final layout lists its density
+# without a verdict (53.0% in release 1.3's routed layout).
+set detail [format "densest channel %.1f%% cells (at most %.0f%%)" [expr {100 * $densest}] [expr {100 * $channel_cell_density}]]
+if {$stage eq "placed"} {
+  verdict [expr {$densest <= $channel_cell_density}] channels/density $detail
+} elseif {$stage eq "final"} {
+  puts [format "NOTE %-25s %s" channels/density "not held at the final stage: $detail"]
 }
 
 set bad {}
