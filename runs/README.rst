@@ -95,4 +95,20 @@ S19  60cabbb    4       sign-off     9.3       n/a       9.7    n/a      0      
 S20  2abff54    4       release      16.3      n/a       13.0   n/a      0         29,877       release_1_2.rst
 S21  2abff54    4       ECO release  9.9       n/a       9.7    n/a      0         29,894       release_1_2.rst
 S22  2abff54    4       release      9.3       n/a       9.7    n/a      0         30,226       release_1_2.rst
+E2   b71fa0c+   4       final        -87.5    -4,276    12.6   n/a      0         30,247       load_port_fixes.rst
+L1   b71fa0c+   4       final        8.7      0         10.4   n/a      n/a       29,775       load_port_fixes.rst
+G6   b71fa0c+   4       final        -21.2    -74.0     7.4    n/a      n/a       29,764       load_port_fixes.rst
+L2   b71fa0c+   4       final        16.4     0         11.2   n/a      n/a       30,173       load_port_fixes.rst
+G7   b71fa0c+   4       final        -17.6    -48.1     7.6    n/a      n/a       30,110       load_port_fixes.rst
+L3   31ad2cb+   4       final        0.8      0         4.0    n/a      n/a       30,321       load_port_fixes.rst
+G8   31ad2cb+   4       final        -25.3    -133.7    6.4    n/a      n/a       29,973       load_port_fixes.rst
+L4   a136cab    4       final        13.3     0         10.1   n/a      0         29,801       load_port_fixes.rst
+G9   a136cab    4       final        -7.4     -15.2     7.9    n/a      0         29,710       load_port_fixes.rst
+L5   31ad2cb+   4       final        1.7      0         10.1   n/a      n/a       29,790       load_port_fixes.rst
+G10  31ad2cb+   4       final        -26.6    -47.8     7.1    n/a      n/a       29,694       load_port_fixes.rst
+G11  31ad2cb+   4       final        -9.1     -17.9     7.3    n/a      n/a       29,710       load_port_fixes.rst
+G12  31ad2cb+   4       final        -6.7     -61.0     5.6    n/a      n/a       29,650       load_port_fixes.rst
+P7   a136cab    4       final        13.3     0         10.1   155      0         30,133       load_port_fixes.rst
+S23  a136cab    4       sign-off     23.2     n/a       5.8    n/a      0         30,133       load_port_fixes.rst
+S24t a136cab    4       timing       0.0      n/a       6.1    n/a      n/a       29,710       load_port_fixes.rst
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================

@@ -50,6 +50,23 @@ hornpipe_mus_eco1,setup_slack_ns,0.009914
 hornpipe_mus_eco1,synth_cells,82010
 hornpipe_mus_eco1,timed_endpoints,87970
 hornpipe_mus_eco1,wire_length_um,959631
+hornpipe_mus_eco2,bench_idle_end_ns,4884
+hornpipe_mus_eco2,bench_idle_start_ns,2834
+hornpipe_mus_eco2,bench_selection_cycles,2150
+hornpipe_mus_eco2,bench_turnaround_cycles,17
+hornpipe_mus_eco2,cell_area_um2,16134.8
+hornpipe_mus_eco2,core_area_um2,45677.2
+hornpipe_mus_eco2,die_area_um2,47554.6
+hornpipe_mus_eco2,excepted_endpoints,428
+hornpipe_mus_eco2,exceptions,15
+hornpipe_mus_eco2,hold_slack_ns,0.005792
+hornpipe_mus_eco2,max_delays_ns,17.727
+hornpipe_mus_eco2,period_ns,0.909
+hornpipe_mus_eco2,power_mw,100.416
+hornpipe_mus_eco2,setup_slack_ns,0.02321
+hornpipe_mus_eco2,synth_cells,82181
+hornpipe_mus_eco2,timed_endpoints,88002
+hornpipe_mus_eco2,wire_length_um,910446
 hornpipe_mus_spares,bench_idle_end_ns,4884
 hornpipe_mus_spares,bench_idle_start_ns,2834
 hornpipe_mus_spares,bench_selection_cycles,2150
