@@ -541,9 +541,21 @@ check_abstract_grid_fails: $(GRID)/row.v $(RELEASED_LIB)
 # equal to the ones just built.
 RELEASE_FILES := $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN).lef $(DESIGN)_pins.csv
 
-# A later release keeps release 1.0's pin order row for row (the first line
-# of a pin order names the layout that it was read from).
-same_pins = diff <(tail -n +2 $(1)) <(tail -n +2 $(2)) > /dev/null
+# A later release keeps release 1.0's abstract byte for byte and its pin
+# order row for row (the first line of a pin order names the layout that it
+# was read from). The pin order check must also fail on a pin order with one
+# offset moved.
+.PHONY: views_match_fails
+
+same_pins   = diff <(tail -n +2 $(1)) <(tail -n +2 $(2)) > /dev/null
+views_match = cmp views/release_1_0/$(DESIGN).lef $(1)/views/$(DESIGN).lef && echo "PASS abstract equal to release 1.0's" \
+              && $(call same_pins,views/release_1_0/$(DESIGN)_pins.csv,$(1)/views/$(DESIGN)_pins.csv) \
+              && echo "PASS pin order equal to release 1.0's"
+
+views_match_fails:
+	@mkdir -p $(BUILD)
+	@sed 's/^ld_out_data\[100\],\(.*\),\([0-9.]*\)$$/ld_out_data[100],\1,1\2/' views/release_1_0/$(DESIGN)_pins.csv > $(BUILD)/moved_pins.csv
+	@! $(call same_pins,views/release_1_0/$(DESIGN)_pins.csv,$(BUILD)/moved_pins.csv) && echo "pin order check fails on a moved pin"
 
 release_views: $(addprefix $(VIEWS)/,$(RELEASE_FILES))
 	@mkdir -p views/release_1_0
@@ -568,7 +580,7 @@ ci:
 	 fi; \
 	 wait $$bench || status=1; wait $$grade || status=1; cat $(ECO2)/bench.log $(G1G2)/ci.log; exit $$status
 
-ci_checks: check_routed check_routed_fails check_routed_marker_fails check_floorplan \
+ci_checks: check_routed check_routed_fails check_routed_marker_fails views_match_fails check_floorplan \
     check_floorplan_fails vt_share vt_share_fails check_abutted_path check_abutted_path_fails \
     check_clock_latency check_clock_latency_fails scan_shift scan_shift_fails reset_xcheck reset_xcheck_fails \
     reset_handshake_proof_fails reset_xcheck_netlist reset_xcheck_netlist_fails idle_power idle_power_fails \
@@ -816,9 +828,7 @@ spares_clock_latency_fails: $(SPARES)/final.odb
 # Release 1.3 keeps release 1.0's abstract byte for byte and its pin order
 # row for row.
 spares_views_match: spares_views
-	@cmp views/release_1_0/$(DESIGN).lef $(SPARES)/views/$(DESIGN).lef && echo "PASS abstract equal to release 1.0's"
-	@$(call same_pins,views/release_1_0/$(DESIGN)_pins.csv,$(SPARES)/views/$(DESIGN)_pins.csv) \
-	  && echo "PASS pin order equal to release 1.0's"
+	@$(call views_match,$(SPARES))
 
 spares_release_views: spares_views
 	@mkdir -p views/release_1_3
@@ -875,7 +885,7 @@ grade_views: grade
 	@$(G1G2_MAKE) views
 
 grade_early: grade $(G1G2)/design.json
-	signoff run signoff/$(DESIGN)_1g2_eco2.toml --early $(G1G2)/place.def
+	@$(G1G2_MAKE) early
 
 grade_equivalence: grade
 	@$(G1G2_MAKE) equivalence
@@ -886,9 +896,7 @@ grade_ci: grade_early grade_equivalence
 	@$(G1G2_MAKE) check_routed check_routed_marker_fails
 
 grade_views_match: grade_views
-	@cmp views/release_1_0/$(DESIGN).lef $(G1G2)/views/$(DESIGN).lef && echo "PASS abstract equal to release 1.0's"
-	@$(call same_pins,views/release_1_0/$(DESIGN)_pins.csv,$(G1G2)/views/$(DESIGN)_pins.csv) \
-	  && echo "PASS pin order equal to release 1.0's"
+	@$(call views_match,$(G1G2))
 
 grade_release_views: grade_views
 	@mkdir -p views/release_2_1
