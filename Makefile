@@ -704,7 +704,7 @@ eco2_bench: $(ECO2)/design.json
 # sub-make on the build folder.
 .PHONY: eco2_layout
 
-ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2) RTL_FILES="$(ECO2_RTL)" SIGNOFF_CONFIG=signoff/$(DESIGN)_eco2.toml
+ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2) FLOW_GRADE=1g1 RTL_FILES="$(ECO2_RTL)" SIGNOFF_CONFIG=signoff/$(DESIGN)_eco2.toml
 
 ifneq ($(BUILD),$(ECO2))
 eco2_layout: $(ECO2)/source/applied
@@ -719,12 +719,16 @@ endif
 
 LAYOUT_COMPARE := build/layout_compare
 
-# A copy of release 1.0's final DEF with one wire segment moved in a port net
-# (ld_in_valid) and in a clock net (htree_bar_clock). The comparison must name
-# exactly those two nets and exit 1.
+# A copy of the final DEF with one wire segment moved in a port net
+# (ld_in_valid) and in a clock net (htree_bar_clock), and a patch added to
+# another clock net (htree_arm_west_clock). The comparison must name exactly
+# the two moved nets as changed and the third as patched, and exit 1.
 move_fixed_wires = awk '$$1 == "-" { net = $$2; moved = 0 } \
                         (net == "ld_in_valid" || net == "htree_bar_clock") && !moved && $$1 == "NEW" \
                           && $$NF == ")" && $$(NF - 3) == "(" && $$(NF - 2) == "*" { $$(NF - 6) += 48; moved = 1 } \
+                        net == "htree_arm_west_clock" && !moved && $$1 == "NEW" { \
+                          for (field = 3; $$field != "("; field++) {} \
+                          print "      NEW " $$2 " ( " $$(field + 1) " " $$(field + 2) " ) RECT ( 0 -16 40 16 )"; moved = 1 } \
                         { print }'
 
 compare_layouts_fails: $(BUILD)/final.odb scripts/compare_layouts.py
@@ -732,10 +736,11 @@ compare_layouts_fails: $(BUILD)/final.odb scripts/compare_layouts.py
 	@$(move_fixed_wires) $(BUILD)/final.def > $(LAYOUT_COMPARE)/moved_wires.def
 	@python3 scripts/compare_layouts.py $(BUILD)/final.def $(LAYOUT_COMPARE)/moved_wires.def --fixed ports,clocks \
 	   > $(LAYOUT_COMPARE)/moved_wires.log 2>&1; \
-	 status=$$?; grep -E '^(nets rerouted|changed fixed net) ' $(LAYOUT_COMPARE)/moved_wires.log; \
+	 status=$$?; grep -E '^(nets rerouted|nets patched|changed fixed net|patched fixed net) ' $(LAYOUT_COMPARE)/moved_wires.log; \
 	 test $$status -eq 1 \
 	   && test "$$(grep '^changed fixed net ' $(LAYOUT_COMPARE)/moved_wires.log | cut -d ' ' -f 4 | sort | xargs)" = "htree_bar_clock ld_in_valid" \
-	   && echo "layout comparison fails on a moved port wire and a moved clock wire"
+	   && test "$$(grep '^patched fixed net ' $(LAYOUT_COMPARE)/moved_wires.log | cut -d ' ' -f 4 | xargs)" = "htree_arm_west_clock" \
+	   && echo "layout comparison fails on a moved port wire and a moved clock wire, and lists a patched clock net"
 
 # ---- Release 1.3: spare cells ------------------------------------------------
 # Release 1.3 is the routed layout above with spare cell modules added by
@@ -747,19 +752,20 @@ compare_layouts_fails: $(BUILD)/final.odb scripts/compare_layouts.py
         spares_clock_latency_fails spares_routed ci_spares signoff_spares
 
 SPARES      := build/$(DESIGN)_eco2_spares
-SPARES_MAKE  = $(MAKE) --no-print-directory BUILD=$(SPARES) FROZEN_LAYOUT=1 RTL_FILES="$(ECO2_RTL)" ROUTE_REPORT=$(SPARES)/reports/final_drc.rpt \
+SPARES_MAKE  = $(MAKE) --no-print-directory BUILD=$(SPARES) FLOW_GRADE=1g1 FROZEN_LAYOUT=1 RTL_FILES="$(ECO2_RTL)" ROUTE_REPORT=$(SPARES)/reports/final_drc.rpt \
                SIGNOFF_SPEF=build/signoff/$(DESIGN)_eco2/parasitics/SS.spef
 spare_lefs   = $$(tclsh <<< 'source flow/settings.tcl; puts [join [concat $$cell_lefs $$macro_lefs]]')
 
 spares_congestion: $(SPARES)/reports/spares_congestion.rpt
-$(SPARES)/reports/spares_congestion.rpt: $(ECO2)/final.odb flow/spares_congestion.tcl flow/common.tcl flow/settings.tcl
+$(SPARES)/reports/spares_congestion.rpt: $(ECO2)/final.odb flow/spares_congestion.tcl flow/common.tcl flow/settings.tcl flow/grade_1g1.tcl
 	@mkdir -p $(@D)
-	BUILD=$(SPARES) SPARES_START=$(ECO2)/final.odb $(LAYOUT) -log $(SPARES)/spares_congestion.log flow/spares_congestion.tcl > /dev/null \
+	BUILD=$(SPARES) FLOW_GRADE=1g1 SPARES_START=$(ECO2)/final.odb $(LAYOUT) -log $(SPARES)/spares_congestion.log flow/spares_congestion.tcl > /dev/null \
 	  || { tail -n 20 $(SPARES)/spares_congestion.log; exit 1; }
 
-spare_stage = BUILD=$(SPARES) SPARES_START=$(ECO2)/final.odb SPARES_CONGESTION=$(SPARES)/reports/spares_congestion.rpt $(1) \
+spare_stage = BUILD=$(SPARES) FLOW_GRADE=1g1 SPARES_START=$(ECO2)/final.odb SPARES_CONGESTION=$(SPARES)/reports/spares_congestion.rpt $(1) \
               $(LAYOUT) -log $(SPARES)/$(2).log flow/spares.tcl > /dev/null || { tail -n 20 $(SPARES)/$(2).log; exit 1; }
-spare_inputs = $(SPARES)/reports/spares_congestion.rpt flow/spares.tcl flow/eco_repair.tcl flow/common.tcl flow/settings.tcl constraints/func.sdc
+spare_inputs = $(SPARES)/reports/spares_congestion.rpt flow/spares.tcl flow/eco_repair.tcl flow/common.tcl flow/settings.tcl flow/grade_1g1.tcl \
+               constraints/func.sdc
 
 # A trial stops after the global route of the tie nets, to be judged there.
 spares_groute: $(SPARES)/spares_groute.odb
@@ -810,10 +816,9 @@ spares_floorplan_fails: $(SPARES)/final.odb
 	   && grep -q '^FAIL scan/enable .* 3 scan flops and clock gates not on scan_en, 309 tied spares apart' $(SPARES)/check_renamed_tie.log
 
 # The stage adds cells and tie nets only: no cell of the layout moves, and
-# no clock net is routed again. Port nets may be, since the release's views
-# are written from the layout with its spares.
+# no port or clock net is routed again.
 spares_layout_compare: $(SPARES)/final.odb scripts/compare_layouts.py
-	python3 scripts/compare_layouts.py $(ECO2)/final.def $(SPARES)/final.def --fixed clocks --list $(SPARES)/reports/changes.txt
+	python3 scripts/compare_layouts.py $(ECO2)/final.def $(SPARES)/final.def --fixed ports,clocks --list $(SPARES)/reports/changes.txt
 
 # The clock latency check counts tied spare flip-flops apart, and must fail
 # where one module's tie-low net loses its name, on that module's two flops.

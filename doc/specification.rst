@@ -452,9 +452,14 @@ The tree builder builds and balances the trees below the taps, through the
 gates, and may put buffers between a tap and a head gate's copy to balance
 its branch. Its skew target is 30 ps. The hclk tree is built by the tree
 builder from its pin. The gates of the skid register's main register take
-their enable from ld_out_ready, within about 35% of the period. A buffer
-stands ahead of each of them, which gives the enable about 25 ps more and
-delays their registers by as much, within the insertion delay limit.
+their enable from ld_out_ready, within about 35% of the period. The tree is
+built with a buffer ahead of each of them, which gives the enable about
+25 ps more and delays their registers by as much. Releases 1.0 to 1.2 keep
+these buffers within the insertion delay limit. In release 1.3's layout
+they put the main registers at 381.5 ps on sign-off's extraction (run S23),
+so the ECO stage of its flow (flow/grade_1g1.tcl) takes them out of the
+routed layout, and the gates then take their clock from the net that fed
+the buffers.
 
 9 Timing budgets
 ================

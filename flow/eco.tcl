@@ -32,6 +32,36 @@ proc net_pins {} {
 
 set pins_before [net_pins]
 
+# ---- Stream gate buffers -----------------------------------------------------
+# The gates then take their clock from the net that fed their buffers, and
+# their registers come earlier by the buffer's delay. The repair below settles
+# the skid's paths to the new arrivals.
+if {$eco_remove_stream_gate_buffers} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[string match stream_gate_clock* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names] == 0} {
+    error "eco: no stream gate buffers to take out"
+  }
+  set gates {}
+  foreach cell [get_fanout -from [get_ports $stream_ready_port] -flat -only_cells] {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      lappend gates $cell
+    }
+  }
+  foreach gate $gates {
+    unset_dont_touch $gate
+  }
+  remove_buffers {*}$names
+  foreach gate $gates {
+    set_dont_touch $gate
+  }
+  puts "eco: [llength $names] stream gate buffers taken out"
+}
+
 # ---- Surplus hold buffers ----------------------------------------------------
 # Hold buffers put in before routing were sized against clock arrivals that
 # have moved since, and some now sit on paths that miss setup, or nearly do,

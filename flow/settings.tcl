@@ -176,6 +176,10 @@ set extraction_rules     $platform_dir/rcx_patterns.rules
 set setup_margin         0
 set hold_margin          10
 
+# A speed grade can have the ECO stage take the buffers ahead of the stream
+# gates out of the routed layout.
+set eco_remove_stream_gate_buffers 0
+
 # ---- Final -------------------------------------------------------------------
 # Fill comes in every flavour, since a gap takes the implant of its
 # neighbours.

@@ -33,6 +33,23 @@ hornpipe_mus_1g2,setup_slack_ns,0.007543
 hornpipe_mus_1g2,synth_cells,80210
 hornpipe_mus_1g2,timed_endpoints,87970
 hornpipe_mus_1g2,wire_length_um,958607
+hornpipe_mus_1g2_eco2,bench_idle_end_ns,4649
+hornpipe_mus_1g2_eco2,bench_idle_start_ns,2599
+hornpipe_mus_1g2_eco2,bench_selection_cycles,2150
+hornpipe_mus_1g2_eco2,bench_turnaround_cycles,17
+hornpipe_mus_1g2_eco2,cell_area_um2,15712
+hornpipe_mus_1g2_eco2,core_area_um2,45677.2
+hornpipe_mus_1g2_eco2,die_area_um2,47554.6
+hornpipe_mus_1g2_eco2,excepted_endpoints,428
+hornpipe_mus_1g2_eco2,exceptions,15
+hornpipe_mus_1g2_eco2,hold_slack_ns,0.006118
+hornpipe_mus_1g2_eco2,max_delays_ns,17.499
+hornpipe_mus_1g2_eco2,period_ns,0.833
+hornpipe_mus_1g2_eco2,power_mw,110.26
+hornpipe_mus_1g2_eco2,setup_slack_ns,1.3e-05
+hornpipe_mus_1g2_eco2,synth_cells,80069
+hornpipe_mus_1g2_eco2,timed_endpoints,88002
+hornpipe_mus_1g2_eco2,wire_length_um,942944
 hornpipe_mus_eco1,bench_idle_end_ns,4884
 hornpipe_mus_eco1,bench_idle_start_ns,2834
 hornpipe_mus_eco1,bench_selection_cycles,2150
@@ -54,19 +71,19 @@ hornpipe_mus_eco2,bench_idle_end_ns,4884
 hornpipe_mus_eco2,bench_idle_start_ns,2834
 hornpipe_mus_eco2,bench_selection_cycles,2150
 hornpipe_mus_eco2,bench_turnaround_cycles,17
-hornpipe_mus_eco2,cell_area_um2,16134.8
+hornpipe_mus_eco2,cell_area_um2,16131.3
 hornpipe_mus_eco2,core_area_um2,45677.2
 hornpipe_mus_eco2,die_area_um2,47554.6
 hornpipe_mus_eco2,excepted_endpoints,428
 hornpipe_mus_eco2,exceptions,15
-hornpipe_mus_eco2,hold_slack_ns,0.005792
+hornpipe_mus_eco2,hold_slack_ns,0.008386
 hornpipe_mus_eco2,max_delays_ns,17.727
 hornpipe_mus_eco2,period_ns,0.909
-hornpipe_mus_eco2,power_mw,100.416
-hornpipe_mus_eco2,setup_slack_ns,0.02321
+hornpipe_mus_eco2,power_mw,100.315
+hornpipe_mus_eco2,setup_slack_ns,0.023226
 hornpipe_mus_eco2,synth_cells,82181
 hornpipe_mus_eco2,timed_endpoints,88002
-hornpipe_mus_eco2,wire_length_um,910446
+hornpipe_mus_eco2,wire_length_um,910367
 hornpipe_mus_spares,bench_idle_end_ns,4884
 hornpipe_mus_spares,bench_idle_start_ns,2834
 hornpipe_mus_spares,bench_selection_cycles,2150

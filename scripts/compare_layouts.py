@@ -6,7 +6,10 @@
 
 Fill cells are those whose master starts with FILLER or DECAP. A fill cell
 that changed its master or place counts as removed and added. A net is
-rerouted when its pins are the same and its routed wires differ. A port net
+rerouted when its pins are the same and its routed wires differ, and patched
+when every old wire segment stands and the new ones are only patches (a
+layer, one point and a rectangle), which the router adds to meet a spacing
+or area rule; --fixed lists a patched net but does not fail on it. A port net
 is joined to a PIN of either DEF, and a clock net is marked USE CLOCK in
 either. Special nets, pin shapes, placement status and net options other than
 USE are not compared. The list gives each changed cell and net, and for a
@@ -18,14 +21,16 @@ a file can't be read as a DEF.
 """
 
 import argparse
+import re
 import sys
 from collections import Counter
 
 FILL_PREFIXES = ("FILLER", "DECAP")
+PATCH = re.compile(r"\S+ \(-?\d+ -?\d+\) RECT\(-?\d+ -?\d+ -?\d+ -?\d+\)")
 SUMMARY = (
     "cells added", "cells removed", "cells moved", "cells retyped",
     "fill cells added", "fill cells removed",
-    "nets added", "nets removed", "nets with pins changed", "nets rerouted",
+    "nets added", "nets removed", "nets with pins changed", "nets rerouted", "nets patched",
     "port nets changed", "clock nets changed",
 )
 
@@ -428,7 +433,7 @@ def compare(old, new):
         counts["clock nets changed"] += clock
         listing.append(f"net {name} {change} {detail}" + (f" [{','.join(kinds)}]" if kinds else ""))
         if kinds:
-            fixed.append((kinds, name, f"{change} {detail}"))
+            fixed.append((kinds, name, change, f"{change} {detail}"))
 
     for name, net in old.nets.items():
         other = new.nets.get(name)
@@ -441,9 +446,13 @@ def compare(old, new):
         kept = sum((Counter(net.segments) & Counter(other.segments)).values())
         segments = (f"segments kept {kept} of {len(net.segments)}, new total {len(other.segments)}, "
                     f"wire {(other.length - net.length) / new.scale:+.3f} um")
+        added = Counter(other.segments) - Counter(net.segments)
         if net.pins != other.pins:
             counts["nets with pins changed"] += 1
             note(name, net, other, "pins", f"+{len(other.pins - net.pins)} -{len(net.pins - other.pins)} {segments}")
+        elif kept == len(net.segments) and all(PATCH.fullmatch(segment) for segment in added):
+            counts["nets patched"] += 1
+            note(name, net, other, "patched", segments)
         else:
             counts["nets rerouted"] += 1
             note(name, net, other, "rerouted", segments)
@@ -484,8 +493,11 @@ def main():
             handle.write("".join(line + "\n" for line in listing))
 
     failed = False
-    for kinds, name, detail in fixed:
+    for kinds, name, change, detail in fixed:
         if {kind + "s" for kind in kinds} & fixed_kinds:
+            if change == "patched":
+                print(f"patched fixed net {name} ({','.join(kinds)}): {detail}")
+                continue
             print(f"changed fixed net {name} ({','.join(kinds)}): {detail}")
             failed = True
     return 1 if failed else 0
