@@ -652,32 +652,32 @@ Software needs no change. Both releases are new layouts of this source on
 release 1.0's outline, pins, pin order and abstract (``make
 spares_views_match`` and ``make grade_views_match``), so every Liberty arc,
 GDS shape inside the macro and insertion delay is new. Release 1.3 is to
-replace release 1.2 at 1.1 GHz. It has its own 104 spare cell modules,
-added by the stage of section 11 with the same settings, and its spare
-table is views/release_1_3/hornpipe_mus_spares.csv. Release 2.1 is to
-replace release 2.0 at 1.2 GHz. Neither is signed off yet (run record
-"Load port fixes", section 4): release 1.3's clk insertion delay is
-381.5 ps at SS on sign-off's extraction, over the 380 ps of section 3, and
-release 2.1 has had its timing groups signed off alone, with 0.0 ps of
-setup slack on a west input at 0.833 ns. Until then releases 1.2 and 2.0
-stay the releases for the chip, with the two faults that these changes
-mend.
+replace release 1.2 at 1.1 GHz. Its flow takes the buffers ahead of the
+stream gates out of the routed layout (specification, section 8), and its
+own 104 spare cell modules are added by the stage of section 11 with the
+same settings, with the spare table in
+views/release_1_3/hornpipe_mus_spares.csv. Release 2.1 is to replace
+release 2.0 at 1.2 GHz. Until their release runs are made (run record
+"Load port fixes", section 4), releases 1.2 and 2.0 stay the releases for
+the chip, with the two faults that these changes mend.
 
-The figures of release 1.3 from its sign-off run S23 are given in the
-table below, against release 1.2.
+The figures of release 1.3 (runs S23 and S26r) are given in the table
+below, against release 1.2.
 
 ============================== ==============================================
 Item                           Release 1.3 against release 1.2
 ============================== ==============================================
 Views                          views/release_1_3, with the spare table
 Abstract, pin order            unchanged
-Setup, hold                    +23.2 ps at SS, +5.8 ps at FF (against +9.3
+Setup, hold                    +23.2 ps at SS, +8.4 ps at FF (against +9.3
                                and +9.7 ps)
-Insertion delay, clk           381.5 ps worst at SS on sign-off's
-                               extraction, at the skid's main registers
-Power, IR drop                 100.4 mW on the bench workload at TT; idle
-                               10.6% (3.61 over 34.18 mW); static drop
-                               1.30% on VDD and 1.09% on VSS
-Abutted stream path            403.8 ps of the 909 ps period left
+Insertion delay, clk           368.6 ps worst at SS on sign-off's
+                               extraction, at the load port's write queues
+Power, IR drop                 100.3 mW on the bench workload at TT; idle
+                               10.2% (3.48 over 34.08 mW); static drop
+                               1.30% on VDD and 1.09% on VSS on the layout
+                               before the stream gates' buffers were taken
+                               out (run S23)
+Abutted stream path            401.5 ps of the 909 ps period left
 Cells                          82,181 synthesized, 2,704 spare cells
 ============================== ==============================================

@@ -12,7 +12,7 @@ tree and propagated after it. Area is the placed standard-cell and macro
 area. Overflow counts global-route edges over the routing reserve. A commit
 followed by + marks a trial on that commit with flow changes that have not
 landed, and one followed by - a trial of changes that landed in that commit
-less one of them. The timing stage is sign-off's timing groups alone. A record of each run
+less one of them. The timing stage is sign-off's timing groups alone, and the record stage the groups that give the recorded figures, run with ``--record``. A record of each run
 is kept beside this file.
 
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================
@@ -111,4 +111,12 @@ G12  31ad2cb+   4       final        -6.7     -61.0     5.6    n/a      n/a     
 P7   a136cab    4       final        13.3     0         10.1   155      0         30,133       load_port_fixes.rst
 S23  a136cab    4       sign-off     23.2     n/a       5.8    n/a      0         30,133       load_port_fixes.rst
 S24t a136cab    4       timing       0.0      n/a       6.1    n/a      n/a       29,710       load_port_fixes.rst
+L6   887c17b+   4       final        6.2      0         13.3   612      0         29,765       load_port_fixes.rst
+P8   887c17b+   4       final        6.2      0         13.3   5        0         30,097       load_port_fixes.rst
+S26p 887c17b+   4       parasitics   n/a      n/a       n/a    n/a      n/a       30,097       load_port_fixes.rst
+L7   887c17b+   4       final        13.3     0         10.8   n/a      0         29,798       load_port_fixes.rst
+P9   887c17b+   4       final        13.3     0         10.8   1        0         30,130       load_port_fixes.rst
+S25r 887c17b    4       record       0.0      n/a       6.1    n/a      n/a       29,710       load_port_fixes.rst
+S26r 887c17b+   4       record       23.2     n/a       8.4    n/a      0         30,130       load_port_fixes.rst
+G13  887c17b+   4       final        -3.5     -10.4     5.3    n/a      0         29,712       load_port_fixes.rst
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================

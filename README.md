@@ -14,43 +14,44 @@ Releases 1.3 (1.1 GHz) and 2.1 (1.2 GHz) carry release 1.1's function
 with two load port fixes (runs/load_port_fixes.rst): the ECO 2 source laid
 out afresh, release 1.3 with 104 spare cell modules for metal-only fixes
 (doc/specification.rst section 10.4, doc/integration.rst section 12).
-**Neither is signed off yet.** Release 1.3's whole sign-off run S23 failed
-on one goal of its configuration, a bound on rerouted nets that had been
-set from the wrong count and is now mended, and its clk insertion delay is
-381.5 ps on sign-off's extraction, 1.5 ps over the limit. Release 2.1 met
-every slack item on sign-off's extraction (run S24t, timing only) but
-reads -7.4 ps on the flow's own parasitics, and no whole sign-off of it was
-run. Releases 1.2 and 2.0 stay the signed-off releases, with the two load
-port faults. The open items are in tb/pending.
+Release 1.3's flow takes the buffers ahead of the stream gates out of its
+routed layout, which brought its worst clk sink from 381.5 ps to 368.6 ps
+on sign-off's extraction. Both releases have passed every group of sign-off
+that gives the recorded figures (runs S26r and S25r) and release 1.3 every
+own check; their release runs from a clean clone have yet to be made, and
+until then releases 1.2 and 2.0 stay the signed-off releases, with the two
+load port faults. The open items are in tb/pending.
 
 ## Targets and measured results
 
 Release 1.3's figures come from its whole sign-off run S23 (`make
-signoff_spares`, commit a136cab) and release 2.1's from its flow (run G9)
-and the timing groups of sign-off (run S24t), runs/load_port_fixes.rst.
-S23's figures are in runs/signoff.csv. Slacks are at SS (0.63 V, 100 C) for
-setup and at FF for hold, with 5% OCV and the specification's uncertainty.
-The figures of releases 1.0 to 2.0 stand in their run records.
+signoff_spares`, commit a136cab) for the RTL, bench, DRC, LVS and IR drop,
+and from run S26r and the own checks on its present layout (commit
+5759031) for the rest; release 2.1's come from its flow
+(run G9) and run S25r. All are in runs/load_port_fixes.rst, and S23, S25r
+and S26r's figures in runs/signoff.csv. Slacks are at SS (0.63 V, 100 C)
+for setup and at FF for hold, with 5% OCV and the specification's
+uncertainty. The figures of releases 1.0 to 2.0 stand in their run records.
 
-| Target | Limit | Release 1.3, 1.1 GHz (S23) | Release 2.1, 1.2 GHz (G9, S24t) | Status |
+| Target | Limit | Release 1.3, 1.1 GHz (S23, S26r) | Release 2.1, 1.2 GHz (G9, S25r) | Status |
 |---|---|---|---|---|
-| Core clock | 909 ps; 833 ps for the grade | setup +23.2 ps at sign-off, +13.3 ps in the flow | setup 0.0 ps at sign-off, -7.4 ps in the flow | 1.3 met; 2.1 open |
-| Hold | no negative slack | +5.8 ps at FF | +6.1 ps at FF | met |
-| Placed cells | about 80,000 | 82,181 synthesized, with 2,704 spare cells | as synthesized for the grade | measured |
-| Throughput | at most 2,600 cycles a job at 4 lanes | 2,150 cycles | the same RTL | met |
-| Step turnaround | at most 20 cycles | 17 cycles | the same RTL | met |
+| Core clock | 909 ps; 833 ps for the grade | setup +23.2 ps at sign-off, +13.3 ps in the flow | setup 0.0 ps at sign-off, -7.4 ps in the flow | 1.3 met; 2.1 met at sign-off, open in the flow |
+| Hold | no negative slack | +8.4 ps at FF | +6.1 ps at FF | met |
+| Placed cells | about 80,000 | 82,181 synthesized, with 2,704 spare cells | 80,069 synthesized | measured |
+| Throughput | at most 2,600 cycles a job at 4 lanes | 2,150 cycles | 2,150 cycles | met |
+| Step turnaround | at most 20 cycles | 17 cycles | 17 cycles | met |
 | Outline | height 1.25 times the width, 47,555 um2 | 194.8 x 244.1 um, 47,554.6 um2 | the same | met |
 | SLVT share | at most 25% of cells | 0% | 0% | met |
-| Clock insertion delay | at most 380 ps | clk 381.5 ps on sign-off's extraction (378.2 ps in the flow), hclk 222.0 ps | not measured at sign-off | 1.3 missed by 1.5 ps |
-| Abutted stream path | fits one period | 403.8 ps of slack | not measured | met for 1.3 |
-| Router DRC, DRC, LVS | none | 0, pass, pass | 0 in the flow | met for 1.3 |
-| Static IR drop | at most 2.5% per rail | 1.30% VDD, 1.09% VSS | not measured | met for 1.3 |
-| Idle power | at most 15% of full load | 10.6% (3.61 over 34.18 mW at TT) | not measured | met for 1.3 |
-| Scan | 8 chains, full scan | 4,096 bits through every chain; 8 new flops on the chains | chains as stitched by the flow | met for 1.3 |
+| Clock insertion delay | at most 380 ps | clk 368.6 ps on sign-off's extraction (363.8 ps in the flow), hclk 222.1 ps | not measured at sign-off | met for 1.3 |
+| Abutted stream path | fits one period | 401.5 ps of slack | not measured | met for 1.3 |
+| Router DRC, DRC, LVS | none | 0; DRC and LVS passed on S23's layout | 0 in the flow | met for 1.3's earlier layout |
+| Static IR drop | at most 2.5% per rail | 1.30% VDD, 1.09% VSS on S23's layout | not measured | met for 1.3's earlier layout |
+| Idle power | at most 15% of full load | 10.2% (3.48 over 34.08 mW at TT) | not measured | met for 1.3 |
+| Scan | 8 chains, full scan | 4,096 bits through every chain | chains as stitched by the flow | met for 1.3 |
 | Reset | no control output unknown after reset | RTL and netlist pass | not run | met for 1.3 |
-| Coverage, mutants | 90% of lines and branches; goals of the limits | passed | the same bench | met |
-| Equivalence | final netlist equal to the RTL | pass | pass in CI | met |
-| Liberty accuracy | within 5% or 10 ps of flat STA | within 8.2 ps | not run | met for 1.3 |
+| Coverage, mutants | 90% of lines and branches; goals of the limits | passed (S23) | the same bench | met |
+| Equivalence | final netlist equal to the RTL | pass (S23) | pass in CI | met |
+| Liberty accuracy | within 5% or 10 ps of flat STA | within 8.1 ps | not run | met for 1.3 |
 | Pin pairing, abstract | every west pin paired; one abstract for all | abstract and pin order equal to release 1.0's | the same | met |
 
 ## Releases
@@ -68,8 +69,8 @@ trial integration. A row that holds a 1.1 GHz instance runs at 1.1 GHz.
 | 1.1 | 698a7bb | ECO 1: a FRAME_ERRORS read clears its counts | S10, S11 (runs/release_1_1.rst) | SIGNOFF PASS, every own check passed |
 | 2.0 | 97b24c9 | 1.2 GHz grade of release 1.1's RTL | S16 to S18 (runs/release_2_0.rst) | SIGNOFF PASS, every own check passed |
 | 1.2 | 2abff54 | release 1.1 with 104 spare cell modules | S20 to S22 (runs/release_1_2.rst) | SIGNOFF PASS for 1.0, 1.1 and 1.2, every own check passed |
-| 1.3 | a136cab, not released | ECO 2 source laid out afresh at 1.1 GHz, with spare cells | S23 in the working tree (runs/load_port_fixes.rst); no release run | not signed off: SIGNOFF FAIL on one goal bound (mended since), clk insertion delay 381.5 ps |
-| 2.1 | a136cab, not released | ECO 2 source laid out afresh at 1.2 GHz | S24t, timing groups only (runs/load_port_fixes.rst); no release run | not signed off: no whole run; setup 0.0 ps at sign-off, -7.4 ps in the flow |
+| 1.3 | not released | ECO 2 source laid out afresh at 1.1 GHz, with spare cells | S23, S26r in the working tree (runs/load_port_fixes.rst); release run to come | not signed off yet |
+| 2.1 | not released | ECO 2 source laid out afresh at 1.2 GHz | S24t, S25r in the working tree (runs/load_port_fixes.rst); release run to come | not signed off yet |
 
 Release 1.0 and the current releases rebuild from this checkout. Releases
 1.1, 1.2 and 2.0 rebuild at commit 2abff54, whose release runs gave their
@@ -82,15 +83,16 @@ passed in 21 minutes beside run S23.
 ## Open items and weaknesses
 
 tb/pending lists release 2.1's setup miss in the flow's own routed check
-and release 1.3's clk insertion delay on sign-off's extraction. A whole
-sign-off of each with the configurations of this commit is the next work. The weaknesses that stand are listed in the
-run records: the SRAM views are typical only, so timing through the SRAMs
-at SS and FF, power and IR drop are estimates; two mutants survive (run
-record of release 1.0); the equivalence check folds the clock tree's gate
-copies back into their gates; release 2.0's worst clk sink is 1.0 ps inside
-380 ps; the spare stage moved one port net's via stack in release 1.3, and
-the channels in front of the macro pins hold 53% cells after routing; no
-ECO has yet used a spare flip-flop or clock gate.
+(-7.4 ps on ld_in_first into the skid, and -3.1 ps on the stream gates'
+enables from ld_out_ready), which sign-off's extraction does not show. The
+weaknesses that stand are listed in the run records: the SRAM views are
+typical only, so timing through the SRAMs at SS and FF, power and IR drop
+are estimates; two mutants survive (run record of release 1.0); the
+equivalence check folds the clock tree's gate copies back into their gates;
+release 2.0's worst clk sink is 1.0 ps inside 380 ps; the spare stage's
+router added one patch to a clock net of release 1.3, and the channels in
+front of the macro pins hold 54.5% cells after routing; no ECO has yet used
+a spare flip-flop or clock gate.
 
 ## Building and testing
 
