@@ -35,8 +35,9 @@ buffer ``k mod 2`` and writes result buffer ``k mod 2``.
 
 A job starts when all of the following hold: the next Gram buffer is full
 (or holds a discarded frame), the next weight buffer has been released by a
-READY write, the next result buffer is free, no other job runs, and the
-core's copy of CTRL.ENABLE is 1.
+READY write, the next result buffer is free, no other job runs, no flush of
+the Gram buffers waits after a fabric reset (section 7.2), and the core's
+copy of CTRL.ENABLE is 1.
 
 1.2 Greedy selection
 --------------------

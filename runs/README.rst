@@ -119,4 +119,6 @@ P9   887c17b+   4       final        13.3     0         10.8   1        0       
 S25r 887c17b    4       record       0.0      n/a       6.1    n/a      n/a       29,710       load_port_fixes.rst
 S26r 887c17b+   4       record       23.2     n/a       8.4    n/a      0         30,130       load_port_fixes.rst
 G13  887c17b+   4       final        -3.5     -10.4     5.3    n/a      0         29,712       load_port_fixes.rst
+S27  411d2c8    4       release      23.2     n/a       8.4    n/a      0         30,130       release_1_3.rst
+S28  411d2c8    4       release      0.0      n/a       6.1    n/a      0         29,710       release_1_3.rst
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================

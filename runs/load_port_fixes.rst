@@ -169,7 +169,7 @@ nets (240), while the frozen check counts 448. It is now 479, the frozen
 check's figure with 7% in hand, as in release 1.2. A run of the frozen
 check alone (S23g) gave 448 again, but the goals cannot be judged without
 the whole run's other figures, and no whole run with the corrected bound
-was made. Release 1.3 is therefore not signed off.
+was made. S23's layout was therefore not signed off.
 
 S23's figures: setup +23.2 ps at SS, hold +5.8 ps at FF, 82,181
 synthesized cells, 100.4 mW on the bench workload at TT, static drop
@@ -218,6 +218,8 @@ The own checks on P9 with S26r's extraction all passed: latency 368.6 ps
 power 10.2% (3.48 over 34.08 mW), Liberty within 8.1 ps of flat timing,
 scan shift through every chain, both reset checks, the floorplan, routed
 and abstract checks, and the abstract and pin order equal to release 1.0's.
+The release runs S27 and S28 that signed off both releases are recorded in
+"Releases 1.3 and 2.1".
 
 5 Insertion delay of release 1.3
 ================================

@@ -16,52 +16,47 @@ out afresh, release 1.3 with 104 spare cell modules for metal-only fixes
 (doc/specification.rst section 10.4, doc/integration.rst section 12).
 Release 1.3's flow takes the buffers ahead of the stream gates out of its
 routed layout, which brought its worst clk sink from 381.5 ps to 368.6 ps
-on sign-off's extraction. Both releases have passed every group of sign-off
-that gives the recorded figures (runs S26r and S25r) and release 1.3 every
-own check; their release runs from a clean clone have yet to be made, and
-until then releases 1.2 and 2.0 stay the signed-off releases, with the two
-load port faults. The open items are in tb/pending.
+on sign-off's extraction. Both were signed off by release runs from a
+clean clone of commit 411d2c8 (S27 and S28, runs/release_1_3.rst): SIGNOFF
+PASS, with every own check passing. Release 2.1's flow still reads -7.4 ps
+on its own parasitics where sign-off reads 0.0 ps, which tb/pending lists.
 
 ## Targets and measured results
 
-Release 1.3's figures come from its whole sign-off run S23 (`make
-signoff_spares`, commit a136cab) for the RTL, bench, DRC, LVS and IR drop,
-and from run S26r and the own checks on its present layout (commit
-5759031) for the rest; release 2.1's come from its flow
-(run G9) and run S25r. All are in runs/load_port_fixes.rst, and S23, S25r
-and S26r's figures in runs/signoff.csv. Slacks are at SS (0.63 V, 100 C)
-for setup and at FF for hold, with 5% OCV and the specification's
-uncertainty. The figures of releases 1.0 to 2.0 stand in their run records.
+The figures come from the release runs S27 (release 1.3, `make
+signoff_spares`) and S28 (release 2.1, `make signoff_1g2`) at commit
+411d2c8, runs/release_1_3.rst, and stand in runs/signoff.csv. Slacks are at
+SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV and the
+specification's uncertainty. The figures of releases 1.0 to 2.0 stand in
+their run records.
 
-| Target | Limit | Release 1.3, 1.1 GHz (S23, S26r) | Release 2.1, 1.2 GHz (G9, S25r) | Status |
+| Target | Limit | Release 1.3, 1.1 GHz (S27) | Release 2.1, 1.2 GHz (S28) | Status |
 |---|---|---|---|---|
-| Core clock | 909 ps; 833 ps for the grade | setup +23.2 ps at sign-off, +13.3 ps in the flow | setup 0.0 ps at sign-off, -7.4 ps in the flow | 1.3 met; 2.1 met at sign-off, open in the flow |
+| Core clock | 909 ps; 833 ps for the grade | setup +23.2 ps at sign-off, +13.3 ps in the flow | setup +0.0 ps at sign-off, -7.4 ps in the flow | met at sign-off; 2.1's flow listed |
 | Hold | no negative slack | +8.4 ps at FF | +6.1 ps at FF | met |
 | Placed cells | about 80,000 | 82,181 synthesized, with 2,704 spare cells | 80,069 synthesized | measured |
 | Throughput | at most 2,600 cycles a job at 4 lanes | 2,150 cycles | 2,150 cycles | met |
 | Step turnaround | at most 20 cycles | 17 cycles | 17 cycles | met |
 | Outline | height 1.25 times the width, 47,555 um2 | 194.8 x 244.1 um, 47,554.6 um2 | the same | met |
 | SLVT share | at most 25% of cells | 0% | 0% | met |
-| Clock insertion delay | at most 380 ps | clk 368.6 ps on sign-off's extraction (363.8 ps in the flow), hclk 222.1 ps | not measured at sign-off | met for 1.3 |
-| Abutted stream path | fits one period | 401.5 ps of slack | not measured | met for 1.3 |
-| Router DRC, DRC, LVS | none | 0; DRC and LVS passed on S23's layout | 0 in the flow | met for 1.3's earlier layout |
-| Static IR drop | at most 2.5% per rail | 1.30% VDD, 1.09% VSS on S23's layout | not measured | met for 1.3's earlier layout |
-| Idle power | at most 15% of full load | 10.2% (3.48 over 34.08 mW at TT) | not measured | met for 1.3 |
-| Scan | 8 chains, full scan | 4,096 bits through every chain | chains as stitched by the flow | met for 1.3 |
-| Reset | no control output unknown after reset | RTL and netlist pass | not run | met for 1.3 |
-| Coverage, mutants | 90% of lines and branches; goals of the limits | passed (S23) | the same bench | met |
-| Equivalence | final netlist equal to the RTL | pass (S23) | pass in CI | met |
-| Liberty accuracy | within 5% or 10 ps of flat STA | within 8.1 ps | not run | met for 1.3 |
+| Clock insertion delay | at most 380 ps | clk 368.6 ps, hclk 222.1 ps on sign-off's extraction | clk 368.8 ps, hclk 250.6 ps | met |
+| Abutted stream path | fits one period | 401.5 ps of slack | 342.0 ps of slack | met |
+| Router DRC, DRC, LVS | none | 0, pass, pass | 0, pass, pass | met |
+| Static IR drop | at most 2.5% per rail | 1.30% VDD, 1.09% VSS | 2.16% VDD, 1.47% VSS | met |
+| Idle power | at most 15% of full load | 10.2% (3.48 over 34.08 mW at TT) | 9.9% (3.78 over 38.29 mW) | met |
+| Scan | 8 chains, full scan | 4,096 bits through every chain | the same | met |
+| Reset | no control output unknown after reset | RTL and netlist pass | RTL and netlist pass | met |
+| Coverage, mutants | 90% of lines and branches; goals of the limits | 100% lines, 99.8% branches; 27 of 30 and 19 of 20 mutants caught | the same | met |
+| Equivalence | final netlist equal to the RTL | pass | pass | met |
+| Liberty accuracy | within 5% or 10 ps of flat STA | pass at SS, TT and FF | pass at SS, TT and FF | met |
 | Pin pairing, abstract | every west pin paired; one abstract for all | abstract and pin order equal to release 1.0's | the same | met |
 
 ## Releases
 
-Releases 1.0 to 2.0 were signed off by release runs from a clean clone of
-their commits, with an empty HOME and `SIGNOFF_FLAGS=--release`. Until
-releases 1.3 and 2.1 are signed off, the chip team takes views/release_1_2
-for 1.1 GHz and views/release_2_0 for 1.2 GHz, with doc/integration.rst;
-views/release_1_3 and views/release_2_1 hold the new layouts' views for
-trial integration. A row that holds a 1.1 GHz instance runs at 1.1 GHz.
+Every release was signed off by release runs from a clean clone of its
+commit, with an empty HOME and `SIGNOFF_FLAGS=--release`. The chip team
+takes views/release_1_3 for 1.1 GHz and views/release_2_1 for 1.2 GHz, with
+doc/integration.rst. A row that holds a 1.1 GHz instance runs at 1.1 GHz.
 
 | Release | Commit | What it is | Release runs | Verdict |
 |---|---|---|---|---|
@@ -69,16 +64,17 @@ trial integration. A row that holds a 1.1 GHz instance runs at 1.1 GHz.
 | 1.1 | 698a7bb | ECO 1: a FRAME_ERRORS read clears its counts | S10, S11 (runs/release_1_1.rst) | SIGNOFF PASS, every own check passed |
 | 2.0 | 97b24c9 | 1.2 GHz grade of release 1.1's RTL | S16 to S18 (runs/release_2_0.rst) | SIGNOFF PASS, every own check passed |
 | 1.2 | 2abff54 | release 1.1 with 104 spare cell modules | S20 to S22 (runs/release_1_2.rst) | SIGNOFF PASS for 1.0, 1.1 and 1.2, every own check passed |
-| 1.3 | not released | ECO 2 source laid out afresh at 1.1 GHz, with spare cells | S23, S26r in the working tree (runs/load_port_fixes.rst); release run to come | not signed off yet |
-| 2.1 | not released | ECO 2 source laid out afresh at 1.2 GHz | S24t, S25r in the working tree (runs/load_port_fixes.rst); release run to come | not signed off yet |
+| 1.3 | 411d2c8 | ECO 2: the load port fixes, laid out afresh at 1.1 GHz, with spare cells | S27 (runs/release_1_3.rst) | SIGNOFF PASS, every own check passed |
+| 2.1 | 411d2c8 | ECO 2 laid out afresh at 1.2 GHz | S28 (runs/release_1_3.rst) | SIGNOFF PASS, every own check passed; flow's own slack -7.4 ps listed |
 
 Release 1.0 and the current releases rebuild from this checkout. Releases
 1.1, 1.2 and 2.0 rebuild at commit 2abff54, whose release runs gave their
 final DEFs byte-equal to the released ones; their ECO and spare stage
 scripts (flow/eco1.tcl, eco/eco1_netlist.tcl, flow/metal_eco_trial.tcl and
 their sign-off configurations) stay in the tree but are not built by this
-Makefile or CI. A CI run of a136cab from a clean clone with an empty HOME
-passed in 21 minutes beside run S23.
+Makefile or CI. Release 1.0's flow rebuilt at 411d2c8 gives its released
+final DEF byte for byte. A CI run of 411d2c8 from a clean clone with an
+empty HOME passed in 21 minutes beside run S27.
 
 ## Open items and weaknesses
 
@@ -91,8 +87,9 @@ are estimates; two mutants survive (run record of release 1.0); the
 equivalence check folds the clock tree's gate copies back into their gates;
 release 2.0's worst clk sink is 1.0 ps inside 380 ps; the spare stage's
 router added one patch to a clock net of release 1.3, and the channels in
-front of the macro pins hold 54.5% cells after routing; no ECO has yet used
-a spare flip-flop or clock gate.
+front of the macro pins hold 54.5% cells after routing; release 2.1's
+static drop on VDD is 2.16%, at three clock buffers that share one rail
+end; no ECO has yet used a spare flip-flop or clock gate.
 
 ## Building and testing
 
