@@ -699,9 +699,9 @@ eco2_bench: $(ECO2)/design.json
 
 # ---- Release 1.3: layout -----------------------------------------------------
 # Release 1.3's layout is the ECO 2 copy laid out afresh by the flow at
-# 0.909 ns, on release 1.0's outline and pins; the spare cell stage below
-# then adds its modules. The flow's stages and the project's checks run in a
-# sub-make on the build folder.
+# 0.909 ns with the settings of flow/grade_1g1.tcl, on release 1.0's outline
+# and pins; the spare cell stage below then adds its modules. The flow's
+# stages and the project's checks run in a sub-make on the build folder.
 .PHONY: eco2_layout
 
 ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2) FLOW_GRADE=1g1 RTL_FILES="$(ECO2_RTL)" SIGNOFF_CONFIG=signoff/$(DESIGN)_eco2.toml
