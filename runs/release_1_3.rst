@@ -147,5 +147,6 @@ now holds the buffer removal behind a setting that is off for it, and gave
 a final DEF byte-equal to release 1.0's (28919822...d4bd18). The SRAM
 views are typical only, so timing through the SRAMs at SS and FF, power and
 IR drop are estimates, as in every release. No Liberty comparison with
-releases 1.2 and 2.0 was made, since every arc moves with a new layout. A CI dry run of 411d2c8 from a clean clone with
-an empty HOME passed in 21 minutes beside S27.
+releases 1.2 and 2.0 was made, since every arc moves with a new layout. A
+CI dry run of 411d2c8 from a clean clone with an empty HOME passed in 21
+minutes beside S27.
