@@ -704,7 +704,8 @@ eco2_bench: $(ECO2)/design.json
 # stages and the project's checks run in a sub-make on the build folder.
 .PHONY: eco2_layout
 
-ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2) FLOW_GRADE=1g1 RTL_FILES="$(ECO2_RTL)" SIGNOFF_CONFIG=signoff/$(DESIGN)_eco2.toml
+ECO2_GRADE := 1g1
+ECO2_MAKE   = $(MAKE) --no-print-directory BUILD=$(ECO2) FLOW_GRADE=$(ECO2_GRADE) RTL_FILES="$(ECO2_RTL)" SIGNOFF_CONFIG=signoff/$(DESIGN)_eco2.toml
 
 ifneq ($(BUILD),$(ECO2))
 eco2_layout: $(ECO2)/source/applied
@@ -752,19 +753,19 @@ compare_layouts_fails: $(BUILD)/final.odb scripts/compare_layouts.py
         spares_clock_latency_fails spares_routed ci_spares signoff_spares
 
 SPARES      := build/$(DESIGN)_eco2_spares
-SPARES_MAKE  = $(MAKE) --no-print-directory BUILD=$(SPARES) FLOW_GRADE=1g1 FROZEN_LAYOUT=1 RTL_FILES="$(ECO2_RTL)" ROUTE_REPORT=$(SPARES)/reports/final_drc.rpt \
+SPARES_MAKE  = $(MAKE) --no-print-directory BUILD=$(SPARES) FLOW_GRADE=$(ECO2_GRADE) FROZEN_LAYOUT=1 RTL_FILES="$(ECO2_RTL)" ROUTE_REPORT=$(SPARES)/reports/final_drc.rpt \
                SIGNOFF_SPEF=build/signoff/$(DESIGN)_eco2/parasitics/SS.spef
 spare_lefs   = $$(tclsh <<< 'source flow/settings.tcl; puts [join [concat $$cell_lefs $$macro_lefs]]')
 
 spares_congestion: $(SPARES)/reports/spares_congestion.rpt
-$(SPARES)/reports/spares_congestion.rpt: $(ECO2)/final.odb flow/spares_congestion.tcl flow/common.tcl flow/settings.tcl flow/grade_1g1.tcl
+$(SPARES)/reports/spares_congestion.rpt: $(ECO2)/final.odb flow/spares_congestion.tcl flow/common.tcl flow/settings.tcl flow/grade_$(ECO2_GRADE).tcl
 	@mkdir -p $(@D)
-	BUILD=$(SPARES) FLOW_GRADE=1g1 SPARES_START=$(ECO2)/final.odb $(LAYOUT) -log $(SPARES)/spares_congestion.log flow/spares_congestion.tcl > /dev/null \
+	BUILD=$(SPARES) FLOW_GRADE=$(ECO2_GRADE) SPARES_START=$(ECO2)/final.odb $(LAYOUT) -log $(SPARES)/spares_congestion.log flow/spares_congestion.tcl > /dev/null \
 	  || { tail -n 20 $(SPARES)/spares_congestion.log; exit 1; }
 
-spare_stage = BUILD=$(SPARES) FLOW_GRADE=1g1 SPARES_START=$(ECO2)/final.odb SPARES_CONGESTION=$(SPARES)/reports/spares_congestion.rpt $(1) \
+spare_stage = BUILD=$(SPARES) FLOW_GRADE=$(ECO2_GRADE) SPARES_START=$(ECO2)/final.odb SPARES_CONGESTION=$(SPARES)/reports/spares_congestion.rpt $(1) \
               $(LAYOUT) -log $(SPARES)/$(2).log flow/spares.tcl > /dev/null || { tail -n 20 $(SPARES)/$(2).log; exit 1; }
-spare_inputs = $(SPARES)/reports/spares_congestion.rpt flow/spares.tcl flow/eco_repair.tcl flow/common.tcl flow/settings.tcl flow/grade_1g1.tcl \
+spare_inputs = $(SPARES)/reports/spares_congestion.rpt flow/spares.tcl flow/eco_repair.tcl flow/common.tcl flow/settings.tcl flow/grade_$(ECO2_GRADE).tcl \
                constraints/func.sdc
 
 # A trial stops after the global route of the tie nets, to be judged there.
