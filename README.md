@@ -83,13 +83,14 @@ tb/pending lists release 2.1's setup miss in the flow's own routed check
 enables from ld_out_ready), which sign-off's extraction does not show. The
 weaknesses that stand are listed in the run records: the SRAM views are
 typical only, so timing through the SRAMs at SS and FF, power and IR drop
-are estimates; two mutants survive (run record of release 1.0); the
-equivalence check folds the clock tree's gate copies back into their gates;
-release 2.0's worst clk sink is 1.0 ps inside 380 ps; the spare stage's
-router added one patch to a clock net of release 1.3, and the channels in
-front of the macro pins hold 54.5% cells after routing; release 2.1's
-static drop on VDD is 2.16%, at three clock buffers that share one rail
-end; no ECO has yet used a spare flip-flop or clock gate.
+are estimates; three mutants survive in releases 1.3 and 2.1 (27 of 30
+caught; run record "Releases 1.3 and 2.1"); the equivalence check folds
+the clock tree's gate copies back into their gates; release 2.0's worst
+clk sink is 1.0 ps inside 380 ps; the spare stage's router added one patch
+to a clock net of release 1.3, and the channels in front of the macro pins
+hold 54.5% cells after routing; release 2.1's static drop on VDD is 2.16%,
+at three clock buffers that share one rail end; no ECO has yet used a
+spare flip-flop or clock gate.
 
 ## Building and testing
 
