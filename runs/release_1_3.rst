@@ -141,12 +141,17 @@ abstract grid                   2,812 of 2,812 pins joined, 0 router violations
 4 Not checked
 =============
 
-Release 1.0's sign-off was not run again in the release clone. Its flow
-was rebuilt in the working tree with this commit's scripts, whose ECO stage
-now holds the buffer removal behind a setting that is off for it, and gave
-a final DEF byte-equal to release 1.0's (28919822...d4bd18). The SRAM
-views are typical only, so timing through the SRAMs at SS and FF, power and
-IR drop are estimates, as in every release. No Liberty comparison with
-releases 1.2 and 2.0 was made, since every arc moves with a new layout. A
-CI dry run of 411d2c8 from a clean clone with an empty HOME passed in 21
-minutes beside S27.
+Release 1.0's sign-off was not run again in the release clone. Its flow was
+rebuilt in the working tree with this commit's scripts, whose ECO stage now
+holds the buffer removal behind a setting that is off for it, and gave a
+final DEF byte-equal to release 1.0's (28919822...d4bd18). The SRAM views
+are typical only, so timing through the SRAMs at SS and FF, power and IR
+drop are estimates, as in every release. Three mutants of the draw survive
+in S27 and S28, and no test catches them yet (lines of the patched source):
+frame_control.v line 191 (bit 0 of state stuck at 1 in busy),
+gram_write_queue.v line 101 (busy inverted) and skid_buffer.v line 126
+(inner_valid stuck at 0 in start_held), with one control mutant, lane.v
+line 544 (entry_bank[1] stuck at 1 in vector_write). No Liberty comparison
+with releases 1.2 and 2.0 was made, since every arc moves with a new
+layout. A CI dry run of 411d2c8 from a clean clone with an empty HOME
+passed in 21 minutes beside S27.
