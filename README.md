@@ -15,11 +15,9 @@ with two load port fixes (runs/load_port_fixes.rst): the ECO 2 source laid
 out afresh, release 1.3 with 104 spare cell modules for metal-only fixes
 (doc/specification.rst section 10.4, doc/integration.rst section 12).
 Release 1.3's flow takes the buffers ahead of the stream gates out of its
-routed layout, which brought its worst clk sink from 381.5 ps to 368.6 ps
-on sign-off's extraction. Both were signed off by release runs from a
-clean clone of commit 411d2c8 (S27 and S28, runs/release_1_3.rst): SIGNOFF
-PASS, with every own check passing. Release 2.1's flow still reads -7.4 ps
-on its own parasitics where sign-off reads 0.0 ps, which tb/pending lists.
+routed layout. Both were signed off by release runs from a clean clone of
+commit 411d2c8 (S27 and S28, runs/release_1_3.rst): SIGNOFF PASS, with
+every own check passing.
 
 ## Targets and measured results
 
