@@ -663,24 +663,27 @@ compare_liberty_fails:
 	@$(call broken_case,lone_arc,$(rename_pin),^ARCS DIFFER: 1 only in)
 
 # ---- Patched sources ---------------------------------------------------------
-# The current RTL, bench and model are release 1.0's with two patches applied
-# to a copy: ECO 1 (FRAME_ERRORS cleared on read) and ECO 2 (the load port
-# after a fabric reset and a CARRIER change).
+# The current RTL, bench and model are release 1.0's with three patches
+# applied to a copy: ECO 1 (FRAME_ERRORS cleared on read), ECO 2 (the load
+# port after a fabric reset and a CARRIER change) and the bench's check of
+# the AHB port after a core reset of the minimum length.
 .PHONY: eco2_source eco2_model_check eco2_bench
 
-ECO1_PATCH := eco/eco1.patch
-ECO2       := build/$(DESIGN)_eco2
-ECO2_PATCH := eco/eco2.patch
+ECO1_PATCH       := eco/eco1.patch
+ECO2             := build/$(DESIGN)_eco2
+ECO2_PATCH       := eco/eco2.patch
+RESET_TEST_PATCH := eco/core_reset_test.patch
 ECO2_RTL    = $$(echo $(ECO2)/source/rtl/*.v)
 
 ifeq ($(FROZEN_LAYOUT),)
 
 eco2_source: $(ECO2)/source/applied $(ECO2)/design.json
-$(ECO2)/source/applied: $(ECO1_PATCH) $(ECO2_PATCH) $(RTL_FILES) $(wildcard tb/*.sv model/*.py) design.json
+$(ECO2)/source/applied: $(ECO1_PATCH) $(ECO2_PATCH) $(RESET_TEST_PATCH) $(RTL_FILES) $(wildcard tb/*.sv model/*.py) design.json
 	rm -rf $(ECO2)/source && mkdir -p $(ECO2)/source
 	cp -r rtl tb model tests design.json $(ECO2)/source/
 	patch -d $(ECO2)/source -p1 --no-backup-if-mismatch < $(ECO1_PATCH) > $@
 	patch -d $(ECO2)/source -p1 --no-backup-if-mismatch < $(ECO2_PATCH) >> $@
+	patch -d $(ECO2)/source -p1 --no-backup-if-mismatch < $(RESET_TEST_PATCH) >> $@
 
 # A patched copy's design file, with its paths from the project's root
 patched_design = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
