@@ -191,9 +191,12 @@ Path into the synchronizer     the macro bounds the path from the pin to
                                2 hclk periods (hresetn) with no hold check,
                                since the first stage may go metastable; the
                                chip bounds its path to the pin alike
-Minimum low pulse              rst_n 5 clk cycles, hresetn 2 hclk cycles,
-                               for the port rules of the interface
-                               specification
+rst_n minimum low pulse        5 clk cycles for the port rules of the load
+                               and result ports, and 6 clk periods plus 7
+                               hclk periods for those of the AHB port
+                               (22.95 ns at 1.1 GHz and 22.50 ns at 1.2 GHz,
+                               with hclk at 400 MHz)
+hresetn minimum low pulse      2 hclk cycles for the port rules
 Power-up                       both low together for at least 14 hclk
                                cycles
 Clocks                         both running during either reset

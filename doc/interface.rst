@@ -262,6 +262,13 @@ every access to core state or the weight memory ends with an ERROR response
 and changes nothing, while CTRL and CARRIER stay accessible. The flag is
 HOST_STATUS.CORE_READY.
 
+After an rst_n pulse of at least the minimum low time for the AHB port
+(integration notes, section 4), the flag reads 0 from the first hclk cycle
+after rst_n rises until the core is ready again, so software can poll it
+after a core reset. After a shorter pulse the flag can still read 1 for a
+few cycles after rst_n rises, and a posted write that ends OKAY in those
+cycles can be lost with the traffic before the reset.
+
 5.3 Register map
 ----------------
 
@@ -378,6 +385,8 @@ full                                            stream then stalls at the next o
 An access in the first hclk cycle after         Held with wait states until the slave's reset ends, then
 hresetn rises                                   performed.
 An access while the core's ready flag is low    ERROR, except for CTRL, CARRIER and HOST_STATUS.
+An access in the first hclk cycle after rst_n   As section 5.2 gives.
+rises
 A beat in the first clk cycle after rst_n rises Not taken: ld_in_ready stays low until the configuration
                                                 has been copied.
 A discarded frame or stray beat in the cycle in Counted after the clear: the cleared count reads 1

@@ -354,14 +354,31 @@ has an asynchronous reset. Each reset pin is synchronized by two stages in
 its own domain and distributed through one register stage for each unit.
 Only control state is reset. Both clocks must run while either reset is
 asserted. A reset pin that is low for one period of its own clock resets its
-domain completely. The port rules below, which count from the rising edge of
-the pin, need rst_n low for at least 5 clk cycles and hresetn low for at
-least 2 hclk cycles, because the internal reset reaches the ports up to 4
-edges after the pin is sampled low. A beat or an AHB access taken before the
+domain completely. The port rules below count from the rising edge of the
+pin and hold for pulses of at least the minimum low times in the
+integration notes, section 4. A beat or an AHB access taken before the
 internal reset has reached its port belongs to the traffic before the reset
 and is dropped with it. Beats held in the input register when a core reset
 acts are dropped too, forwarded ones included, so the east neighbor then
 sees a frame cut short.
+
+A core reset reaches the load and result ports up to 4 clk edges after rst_n
+is sampled low. The AHB slave learns of it only from the core's ready flag,
+which falls 2 clk edges after rst_n is sampled low and is taken into hclk by
+two stages. The slave refuses core accesses from the third hclk edge after
+the flag falls, counting the edge that samples it. When rst_n falls while
+the core is still leaving an earlier reset, the flag may rise once more, up
+to 1 clk edge after rst_n is sampled low, and it falls again only after the
+acknowledge of the write FIFO's reset handshake has fallen. That takes 5
+hclk edges and then 3 clk edges from the rise, counting each sampling edge.
+Each of the four crossings on this path can wait up to one period of the
+receiving clock for its sampling edge. So the slave refuses core accesses at
+most 5 clk periods plus 8 hclk periods, plus four setup times, after rst_n
+falls, and an access taken at the first hclk edge after rst_n rises is
+refused when the pin was low for more than 5 clk periods plus 7 hclk periods
+and those setup times. A fabric reset reaches the slave one hclk edge after
+hresetn is sampled low, because the slave takes the synchronized pin without
+a register stage.
 
 The write FIFO is reset as a whole by either reset. A reset in one domain
 holds that domain's side of the FIFO in reset and asks the other domain to

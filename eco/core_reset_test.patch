@@ -71,7 +71,7 @@ to a copy after ECO 2's patch (patch -p1).
 ++cases=DIR          tests/cases         folder of the case files
 ++watchdog_us=T      200, frame_errors   watchdog time in us
 +                    800
-++core_reset_pulse=N the AHB port's     length in clk cycles of the pulses
+++core_reset_pulse=N the AHB port's      length in clk cycles of the pulses
 +                    minimum, rounded    ahead of the placed AHB access in
 +                    up (26 at 0.909 ns) core_reset and reset_access
 +=================== =================== ======================================

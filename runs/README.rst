@@ -12,8 +12,11 @@ tree and propagated after it. Area is the placed standard-cell and macro
 area. Overflow counts global-route edges over the routing reserve. A commit
 followed by + marks a trial on that commit with flow changes that have not
 landed, and one followed by - a trial of changes that landed in that commit
-less one of them. The timing stage is sign-off's timing groups alone, and the record stage the groups that give the recorded figures, run with ``--record``. A record of each run
-is kept beside this file.
+less one of them. The timing stage is sign-off's timing groups alone, and
+the record stage the groups that give the recorded figures, run with
+``--record``. The bench stage is sign-off's bench, coverage and mutant
+groups, and the gate sim stage its gate-level simulation group (with the
+bench group in B2), on an unchanged layout. A record of each run is kept beside this file.
 
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================
 Run  Commit     LANES   Stage        WNS      TNS       Hold   Overflow DRC       Area (um2)   Record
@@ -121,4 +124,7 @@ S26r 887c17b+   4       record       23.2     n/a       8.4    n/a      0       
 G13  887c17b+   4       final        -3.5     -10.4     5.3    n/a      0         29,712       load_port_fixes.rst
 S27  411d2c8    4       release      23.2     n/a       8.4    n/a      0         30,130       release_1_3.rst
 S28  411d2c8    4       release      0.0      n/a       6.1    n/a      0         29,710       release_1_3.rst
+B1   7583a22    4       bench        n/a      n/a       n/a    n/a      n/a       n/a          core_reset_pulse.rst
+B2   7583a22    4       gate sim     n/a      n/a       n/a    n/a      n/a       n/a          core_reset_pulse.rst
+B3   7583a22    4       gate sim     n/a      n/a       n/a    n/a      n/a       n/a          core_reset_pulse.rst
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================

@@ -54,7 +54,8 @@ their run records.
 Every release was signed off by release runs from a clean clone of its
 commit, with an empty HOME and `SIGNOFF_FLAGS=--release`. The chip team
 takes views/release_1_3 for 1.1 GHz and views/release_2_1 for 1.2 GHz, with
-doc/integration.rst. A row that holds a 1.1 GHz instance runs at 1.1 GHz.
+doc/integration.rst at this commit, whose reset rules hold for both. A row
+that holds a 1.1 GHz instance runs at 1.1 GHz.
 
 | Release | Commit | What it is | Release runs | Verdict |
 |---|---|---|---|---|
@@ -88,7 +89,11 @@ clk sink is 1.0 ps inside 380 ps; the spare stage's router added one patch
 to a clock net of release 1.3, and the channels in front of the macro pins
 hold 54.5% cells after routing; release 2.1's static drop on VDD is 2.16%,
 at three clock buffers that share one rail end; no ECO has yet used a
-spare flip-flop or clock gate.
+spare flip-flop or clock gate. The AHB port's rules after a core reset
+need a much longer rst_n pulse than those of the stream ports (integration
+notes, section 4), because the slave learns of a core reset only from the
+core's ready flag. The run record "AHB port after a short core reset" gives
+the cause and what would shorten the pulse.
 
 ## Building and testing
 
@@ -96,7 +101,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It applies ECO 1's and ECO 2's patches to a copy of the source (eco/), and
+It applies ECO 1's and ECO 2's patches and the bench's core reset check
+to a copy of the source (eco/), and
 runs the model's self-check and the bench on that copy with coverage and
 mutants, release 1.3's flow at full size through GDS with its own checks,
 early sign-off and equivalence, release 1.3's spare stage with its layout
@@ -125,5 +131,5 @@ results go to build/, which starts empty.
 | tools/ | tool names, command lines and synthesis script |
 | signoff/ | sign-off configurations and locked limits |
 | views/ | released views, one folder a release |
-| eco/ | ECO 1's and ECO 2's patches, ECO 1's netlist change, sums of released DEFs |
+| eco/ | ECO 1's and ECO 2's patches, the bench's core reset check, ECO 1's netlist change, sums of released DEFs |
 | runs/ | run table, run records and runs/signoff.csv |
