@@ -84,11 +84,11 @@ to a copy after ECO 2's patch (patch -p1).
  
 +The AHB checks after the shortest core reset were run with
 +``+core_reset_pulse=5``. The core_reset run then fails with 129 errors at
-+both clk periods (0.909 and 0.833 ns). At each of the 12 phases of the idle core the weight
-+write ended with OKAY and was lost, and HOST_STATUS read CORE_READY 1. The
-+READY write ended with OKAY and READY read 0. Behind an earlier pulse, both
-+accesses failed in the same way for every gap from 12 to 63 cycles. A
-+typical line is the following.
++both clk periods (0.909 and 0.833 ns). At each of the 12 phases of the idle
++core the weight write ended with OKAY and was lost, and HOST_STATUS read
++CORE_READY 1. The READY write ended with OKAY and READY read 0. Behind an
++earlier pulse, both accesses failed in the same way for every gap from 12 to
++63 cycles. A typical line is the following.
 +
 +::
 +

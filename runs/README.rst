@@ -16,7 +16,8 @@ less one of them. The timing stage is sign-off's timing groups alone, and
 the record stage the groups that give the recorded figures, run with
 ``--record``. The bench stage is sign-off's bench, coverage and mutant
 groups, and the gate sim stage its gate-level simulation group (with the
-bench group in B2), on an unchanged layout. A record of each run is kept beside this file.
+bench group in B2), on an unchanged layout. A record of each run is kept
+beside this file.
 
 ==== ========== ======= ============ ======== ========= ====== ======== ========= ============ ========================
 Run  Commit     LANES   Stage        WNS      TNS       Hold   Overflow DRC       Area (um2)   Record

@@ -100,7 +100,10 @@ The lines from the reports were::
    mutants    27 of 30 caught, 19 of 20 caught (control)
    gatesim    24 of 24 items passed: every run on the synthesized and the final netlist, from seed1, seed2, seed3 and ones (B2 and B3)
 
-The mutant survivors are those of release runs S27 and S28.
+The mutant survivors are those of release runs S27 and S28. A CI run of
+commit 7cbde32 from a clean clone with an empty HOME passed in 893 s, and
+the final DEFs that it built for releases 1.3 and 2.1 have the released
+sums, so the bench change leaves both layouts as they are.
 
 5 Not checked
 =============

@@ -72,8 +72,9 @@ final DEFs byte-equal to the released ones; their ECO and spare stage
 scripts (flow/eco1.tcl, eco/eco1_netlist.tcl, flow/metal_eco_trial.tcl and
 their sign-off configurations) stay in the tree but are not built by this
 Makefile or CI. Release 1.0's flow rebuilt at 411d2c8 gives its released
-final DEF byte for byte. A CI run of 411d2c8 from a clean clone with an
-empty HOME passed in 21 minutes beside run S27.
+final DEF byte for byte. A CI run of 7cbde32 from a clean clone with an
+empty HOME passed in 15 minutes, and its layouts of releases 1.3 and 2.1
+have the sums of the released final DEFs.
 
 ## Open items and weaknesses
 
