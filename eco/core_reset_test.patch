@@ -166,7 +166,7 @@ to a copy after ECO 2's patch (patch -p1).
 +  always @(posedge hclk) begin
 +    hclk_rise_ps = now_ps();
 +    if (hresetn === 1'b1 && hready === 1'b1 && hsel === 1'b1 && htrans[1] === 1'b1) begin
-+      address_phase_ps = now_ps();
++      address_phase_ps = hclk_rise_ps;
 +      address_phases++;
 +    end
 +  end
